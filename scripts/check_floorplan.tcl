@@ -192,7 +192,8 @@ check {$pin_errors == 0} "pins on their edges and layers, none south ($pin_error
 
 # Scan chains: trace each from scan_in to scan_out
 set file [open $build_dir/synchronizers.txt]
-set synchronizers [string trim [read $file]]
+set synchronizers {}
+foreach name [split [string trim [read $file]] "\n"] { dict set synchronizers $name 1 }
 close $file
 set chained 0
 set expected_clocks {}
@@ -223,9 +224,7 @@ for {set index 0} {$index < [llength $expected_clocks]} {incr index} {
     dict set visited [$next getName] 1
     incr length
     dict set clocks [clock_port [$next findITerm CLK]] 1
-    foreach path $synchronizers {
-      if {[string first "$path." [string map {\\ {}} [$next getName]]] == 0} { incr synchronizer_stages }
-    }
+    if {[dict exists $synchronizers [string map {\\ {}} [$next getName]]]} { incr synchronizer_stages }
     set net [[$next findITerm QN] getNet]
   }
   set wanted [lindex $expected_clocks $index]

@@ -7,7 +7,8 @@ proc scan_swap {} {
   global scan_swap build_dir
   set block [ord::get_db_block]
   set file [open $build_dir/synchronizers.txt]
-  set synchronizers [string trim [read $file]]
+  set synchronizers {}
+  foreach name [split [string trim [read $file]] "\n"] { dict set synchronizers $name 1 }
   close $file
   set swapped 0
   set kept 0
@@ -16,7 +17,7 @@ proc scan_swap {} {
     if {![dict exists $scan_swap $old]} continue
     set name [$inst getName]
     set plain [string map {\\ {}} $name]
-    if {[scan_in_synchronizer $plain $synchronizers]} {
+    if {[dict exists $synchronizers $plain]} {
       incr kept
       continue
     }
@@ -33,13 +34,6 @@ proc scan_swap {} {
     incr swapped
   }
   puts "scan: $swapped flops swapped for scan flops, $kept synchronizer flops kept"
-}
-
-proc scan_in_synchronizer {name synchronizers} {
-  foreach path $synchronizers {
-    if {[string first "$path." $name] == 0} { return 1 }
-  }
-  return 0
 }
 
 # The port behind a clock pin, through clock gates and buffers
@@ -144,6 +138,9 @@ proc scan_connect {index insts} {
     if {$loads == 0} {
       foreach term [$tie_net getITerms] { odb::dbInst_destroy [$term getInst] }
       odb::dbNet_destroy $tie_net
+    } else {
+      # Rename the tie-off net, which still carries the port's name and would short it in a netlist
+      $tie_net rename "scan_tie_net_$index"
     }
   }
   set port_net [odb::dbNet_create $block "scan_out_net_$index"]

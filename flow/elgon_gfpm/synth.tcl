@@ -19,18 +19,6 @@ foreach macro $macro_cells { read_liberty -lib [platform_macro_liberty $macro] }
 read_slang --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# Record the synchronizer instances, which stay out of the scan chains
-set synchronizers {}
-foreach module $synchronizer_modules {
-  foreach cell [split [string trim [tee -q -s result.string select -list a:src=*/$module.sv:*]] "\n"] {
-    if {![regexp {^[^/]+/\$driver\$(.+)\.[^.]+$} $cell -> path]} continue
-    lappend synchronizers $path
-  }
-}
-set file [open $build_dir/synchronizers.txt w]
-puts $file [join [lsort -unique $synchronizers] "\n"]
-close $file
-
 # Keep the clock gates of the RTL
 select -set icg t:ICG*
 setattr -set keep 1 @icg
@@ -44,6 +32,19 @@ opt -purge
 # Name each register after the signal it holds
 splitnets
 yosys rename -wire t:\$*dff* t:\$*DFF*
+
+# Record the synchronizer flops, which stay out of the scan chains. They are found by their
+# source file, because renaming gives the last stage the name of the signal that it drives.
+set synchronizers {}
+foreach module $synchronizer_modules {
+  foreach cell [split [string trim [tee -q -s result.string select -list t:\$*DFF* a:src=*/$module.sv:*]] "\n"] {
+    lappend synchronizers [join [lrange [split $cell /] 1 end] /]
+  }
+}
+set file [open $build_dir/synchronizers.txt w]
+puts $file [join [lsort -unique $synchronizers] "\n"]
+close $file
+puts "synth: [llength $synchronizers] synchronizer flops"
 
 # Map registers
 dfflibmap {*}$liberty_args {*}$dont_use_args
