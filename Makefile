@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-selftest early clean
+.PHONY: all synth floorplan pdn place clock_tree cts global_route route final views check-floorplan check-floorplan-selftest check-layout check-layout-selftest early signoff clean
 
 all: place
 
@@ -48,29 +48,74 @@ pdn: floorplan
 place: pdn
 	$(call stage,place,pdn,flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl $(SETUP) $(FLOW_LIB) $(SDC),TIMING_DRIVEN=$(TIMING_DRIVEN) $(OPENROAD) flow/$(DESIGN)/place.tcl,$(BUILD_DIR)/place.odb)
 
+clock_tree: place
+	$(call stage,clock_tree,place,flow/$(DESIGN)/clock.tcl flow/lib/clock.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/clock.tcl,$(BUILD_DIR)/clock_tree.odb)
+
+cts: clock_tree
+	$(call stage,cts,clock_tree,flow/$(DESIGN)/clock_repair.tcl flow/lib/clock.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/clock_repair.tcl,$(BUILD_DIR)/cts.odb)
+
+global_route: cts
+	$(call stage,global_route,cts,flow/$(DESIGN)/global_route.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/global_route.tcl,$(BUILD_DIR)/global_route.odb)
+
+route: global_route
+	$(call stage,route,global_route,flow/$(DESIGN)/route.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/route.tcl,$(BUILD_DIR)/route.odb)
+
+final: route
+	$(call stage,final,route,flow/$(DESIGN)/final.tcl flow/lib/layout_image.py $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/final.tcl,$(BUILD_DIR)/final.gds)
+
+# Hand-off views: LEF, Liberty and SPEF of each corner, netlist and SDC, each corner in a session of its own
+views: final
+	@for corner in SS FF; do \
+	  echo "views: $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_CORNERS="SS FF" $(OPENROAD) flow/$(DESIGN)/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
 # Hold the placed design and the flow's settings to the floorplan and scan targets
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# Show that the check fails on each bad case, with a FAIL line that says why
-check-floorplan-selftest: place
-	@for case in tests/cases/check_floorplan_*.tcl; do \
+# Show that a check fails on each of its bad cases, with a FAIL line that says why
+# $(1) check script, $(2) prefix of its cases in tests/cases
+define selftest
+	@for case in tests/cases/$(2)_*.tcl; do \
 	  log=$(LOG_DIR)/selftest_$$(basename $$case .tcl).log; \
-	  echo "check-floorplan-selftest: $$case"; \
-	  if CHECK_CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
-	    echo "check-floorplan-selftest: $$case passed, but it must fail"; exit 1; \
+	  echo "$(2) selftest: $$case"; \
+	  if CHECK_CASE=$$case $(OPENROAD) $(1) > $$log 2>&1; then \
+	    echo "$(2) selftest: $$case passed, but it must fail"; exit 1; \
 	  fi; \
 	  if ! grep "^FAIL" $$log; then \
-	    tail -5 $$log; echo "check-floorplan-selftest: $$case stopped without a FAIL line"; exit 1; \
+	    tail -5 $$log; echo "$(2) selftest: $$case stopped without a FAIL line"; exit 1; \
 	  fi; \
 	done; \
-	echo "check-floorplan-selftest: every bad case failed"
+	echo "$(2) selftest: every bad case failed"
+endef
+
+check-floorplan-selftest: place
+	$(call selftest,scripts/check_floorplan.tcl,check_floorplan)
+
+# Utilization, SLVT share and the SRAM clock offset on the final layout
+check-layout: final
+	$(OPENROAD) scripts/check_layout.tcl
+
+check-layout-selftest: final
+	$(call selftest,scripts/check_layout.tcl,check_layout)
 
 # Constraints and taps on the placed database
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb
 
+# Whole sign-off of the final layout in both modes, then the project's own checks.
+# Every part runs even when an earlier one fails, so that one run shows every miss.
+signoff: final views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in check-layout check-layout-selftest scan-shift scan-shift-selftest x-check x-check-selftest; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD_DIR)
 
 include mk/ci.mk
+include mk/checks.mk

@@ -29,4 +29,4 @@ function:
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants
 
-ci: lint model-test cases function place check-floorplan check-floorplan-selftest early
+ci: lint model-test cases function x-check x-check-selftest place check-floorplan check-floorplan-selftest early

@@ -1,0 +1,96 @@
+# Elgon-GFPM clock tree timing and repair
+
+source flow/elgon_gfpm/setup.tcl
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+source flow/lib/clock.tcl
+set thread_count 8
+
+# Time with the built tree; the port budgets follow the registers' new mean arrival
+set ::clock_tree_built 1
+open_stage clock_tree
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set root [$block findInst sram_clock_root]
+set port [$block findBTerm core_clk]
+set port_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set root_y [expr {[[$root getBBox] yMin] / double([$block getDbUnitsPerMicron])}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_cells} { lappend macros $inst }
+}
+
+# Registers whose outputs reach the SRAM inputs
+set sram_inputs {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} { lappend sram_inputs $iterm }
+  }
+}
+set writers [register_fanin $sram_inputs]
+set sram_pins [lmap inst $macros { string cat [$inst getName] /clk }]
+puts "clock: [llength $writers] registers write the SRAMs"
+
+# Delay the SRAM branch at its root until it leads those registers by the planned offset at SS
+proc sram_offset {} {
+  global writers sram_pins
+  estimate_parasitics -placement
+  return [expr {[mean_pin_latency $writers SS] - [mean_pin_latency $sram_pins SS]}]
+}
+set offset [sram_offset]
+puts [format "clock: SRAM branch leads by %.1f ps at SS before delay" $offset]
+set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set delays 0
+while {$offset > 110.0 && $delays < 24} {
+  set input_net [[[$root findITerm A] getNet] getName]
+  disconnect_pin $input_net sram_clock_root/A
+  add_clock_buffer sram_clock_delay$delays BUFx2_ASAP7_75t_L [expr {$port_x + 1.0}] $root_y
+  connect_pin $input_net sram_clock_delay$delays/A
+  connect_pin sram_clock_delay${delays}_out sram_clock_root/A
+  incr delays
+  set offset [sram_offset]
+  puts [format "clock: %d delay buffers, SRAM branch leads by %.1f ps" $delays $offset]
+}
+
+# Pick the last delay cell that lands nearest the middle of the window
+if {$delays > 0 && ($offset < 100.0 || $offset > 110.0)} {
+  set last [$block findInst sram_clock_delay[expr {$delays - 1}]]
+  set best {}
+  foreach master $delay_masters {
+    replace_cell [$last getName] [lindex [get_lib_cells */$master] 0]
+    set trial [sram_offset]
+    puts [format "clock: last delay %s, SRAM branch leads by %.1f ps" $master $trial]
+    if {$best eq {} || abs($trial - 105.0) < abs([lindex $best 1] - 105.0)} { set best [list $master $trial] }
+  }
+  replace_cell [$last getName] [lindex [get_lib_cells */[lindex $best 0]] 0]
+  set offset [lindex $best 1]
+}
+detailed_placement
+puts [format "clock: SRAM branch leads its writing registers by %.1f ps at SS, %.1f ps at FF" $offset \
+  [expr {[mean_pin_latency $writers FF] - [mean_pin_latency $sram_pins FF]}]]
+report_clock_latency -scenes SS
+report_clock_skew -setup -scenes SS
+report_clock_skew -hold -scenes FF
+report_progress "clock tree"
+
+# Free the scan enable in this session, so that the shift paths get hold repair as well.
+# Its setup is left out here, since shift runs at 100 MHz and the shift mode times it.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes -skip_last_gasp -verbose
+detailed_placement
+estimate_parasitics -placement
+report_progress "repair_timing setup"
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+estimate_parasitics -placement
+report_progress "repair_timing hold"
+puts [format "clock: worst hold slack at FF %.1f ps" [expr {[sta::worst_slack_scene [lindex [get_scenes FF] 0] min] * 1e12}]]
+
+check_placement -verbose
+save_stage cts
+report_stage cts

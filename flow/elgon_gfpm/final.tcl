@@ -1,0 +1,32 @@
+# Elgon-GFPM final database, netlist, GDS and picture
+
+source flow/elgon_gfpm/setup.tcl
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+set thread_count 8
+set ::clock_tree_built 1
+open_stage route
+
+# Write the views that sign-off and the scan simulation read
+save_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_sdc $build_dir/final.sdc
+
+# Stream out: the database's wiring with the cells' own layouts. The SRAM has no layout
+# in the kit, so its cell is left empty and named as allowed.
+set lefs [concat $platform_tech_lef [lmap vt $repair_vts { platform_cell_lef $vt }] [lmap macro $macro_cells { platform_macro_lef $macro }]]
+exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt --output $build_dir/klayout.lyt \
+  --lef-files {*}$lefs --reference-dir [file normalize $build_dir]
+set gds_files [lmap vt $repair_vts { string cat $platform_dir/gds/asap7sc7p5t_28_ [dict get {LVT L RVT R SLVT SL} $vt] _220121a.gds }]
+set ::env(GDS_ALLOW_EMPTY) [join $macro_cells |]
+exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/final.def -rd in_files=$gds_files \
+  -rd seal_file= -rd out_file=$build_dir/final.gds -rd tech_file=$build_dir/klayout.lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+puts "final: wrote $build_dir/final.gds"
+
+# Draw the routed layout
+exec klayout -zz -r flow/lib/layout_image.py -rd "lefs=$lefs" \
+  -rd def_file=$build_dir/final.def -rd png_file=$report_dir/final.png -rd width=1600
+report_stage final

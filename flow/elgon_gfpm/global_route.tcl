@@ -1,0 +1,40 @@
+# Elgon-GFPM global routing
+
+source flow/elgon_gfpm/setup.tcl
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+set thread_count 8
+set ::clock_tree_built 1
+open_stage cts
+
+# Route the clock nets first on the planned layers, then every signal net
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_progress "global route"
+
+# Free the scan enable for hold repair, as at the clock tree stage
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -global_routing
+
+# Repair slew and capacitance on the routed wires
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+report_progress "repair_design"
+
+# Repair setup, then hold at both corners
+repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 5 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_progress "repair_timing"
+puts [format "global route: worst hold slack at FF %.1f ps" [expr {[sta::worst_slack_scene [lindex [get_scenes FF] 0] min] * 1e12}]]
+
+check_placement -verbose
+save_stage global_route
+report_stage global_route

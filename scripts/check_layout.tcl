@@ -1,0 +1,73 @@
+# Layout targets that sign-off does not measure
+
+source flow/elgon_gfpm/setup.tcl
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+source flow/lib/clock.tcl
+set failures 0
+set layout_stage final
+set sram_offset_window {100.0 110.0}
+
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "PASS $message"
+  } else {
+    puts "FAIL $message"
+    incr ::failures
+  }
+}
+
+# Read the routed design with its extracted wires
+set ::clock_tree_built 1
+if {![file exists $build_dir/$layout_stage.odb]} {
+  puts "FAIL $build_dir/$layout_stage.odb is missing"
+  exit 1
+}
+open_stage $layout_stage
+
+# Spoil the layout with a bad case, for the check's own test
+if {[info exists ::env(CHECK_CASE)]} {
+  puts "case: $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+puts "check: parasitics extracted"
+
+# Utilization of the placeable area
+set utilization [placeable_utilization]
+check {$utilization <= $placed_utilization_limit} \
+  [format "utilization %.1f%% of the placeable area, limit %.0f%%" [expr {$utilization * 100}] [expr {$placed_utilization_limit * 100}]]
+
+# SLVT share of the standard cells
+lassign [slvt_share] slvt cells
+set share [expr {double($slvt) / $cells}]
+check {$share <= $slvt_share_limit} \
+  [format "SLVT %d of %d cells (%.1f%%), limit %.0f%%" $slvt $cells [expr {$share * 100}] [expr {$slvt_share_limit * 100}]]
+
+# SRAM clock ahead of the registers that write the SRAMs
+set sram_pins {}
+set sram_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_cells} continue
+  lappend sram_pins [$inst getName]/clk
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} { lappend sram_inputs $iterm }
+  }
+}
+set writers [register_fanin $sram_inputs]
+check {[llength $sram_pins] == 16 && [llength $writers] > 0} \
+  "[llength $sram_pins] SRAM clock pins and [llength $writers] registers that write them"
+foreach corner $corners {
+  set offset [expr {[mean_pin_latency $writers $corner] - [mean_pin_latency $sram_pins $corner]}]
+  puts [format "check: SRAM clock leads its writing registers by %.1f ps at %s" $offset $corner]
+  if {$corner eq "SS"} {
+    lassign $sram_offset_window low high
+    check {$offset >= $low && $offset <= $high} [format "SRAM clock offset %.1f ps at SS, window %.0f to %.0f ps" $offset $low $high]
+  }
+}
+
+if {$failures} {
+  puts "check_layout: $failures failed"
+  exit 1
+}
+puts "check_layout: all passed"
