@@ -56,20 +56,44 @@ module frame_queue #(
   // The head register copies the oldest entry, which stays in the store until
   // the pop. The entry behind it sits at count - 2. Its position is kept both
   // as a number and as two registered one-hot halves, which select it by an
-  // AND-OR without a wide decoder in the path.
+  // AND-OR without a wide decoder in the path. The low half would reach every
+  // group of entries, so each quarter of the store keeps its own low half,
+  // which is zero unless the position lies in that quarter.
   localparam int LOW_WIDTH = INDEX_WIDTH / 2;
   localparam int HIGH_WIDTH = INDEX_WIDTH - LOW_WIDTH;
+  localparam int QUARTER_SHIFT = INDEX_WIDTH - 2;
 
   logic [INDEX_WIDTH-1:0]       next_index;
+  logic [INDEX_WIDTH-1:0]       index_kept;
+  logic [INDEX_WIDTH-1:0]       index_taken;
   logic [INDEX_WIDTH-1:0]       next_index_new;
-  logic [(1 << LOW_WIDTH)-1:0]  next_low;
+  logic [(1 << LOW_WIDTH)-1:0]  next_low [4];
   logic [(1 << HIGH_WIDTH)-1:0] next_high;
 
-  assign next_index_new = rst ? INDEX_WIDTH'(DEPTH - 2) : next_index + push - take;
+  // Add the push ahead of the pop, which arrives late
+  assign index_kept = push ? next_index + 1'b1 : next_index;
+  assign index_taken = push ? next_index : next_index - 1'b1;
+  assign next_index_new = take ? index_taken : index_kept;
+
+  // Only the index takes the reset, which keeps the reset net off the decoder.
+  // Push and pop are low from the second cycle of reset on, so the halves
+  // settle a cycle after the index.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_index <= INDEX_WIDTH'(DEPTH - 2);
+    end else begin
+      next_index <= next_index_new;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    next_index <= next_index_new;
-    next_low <= (1 << LOW_WIDTH)'(1) << next_index_new[LOW_WIDTH-1:0];
+    for (int q = 0; q < 4; q++) begin
+      if (next_index_new[INDEX_WIDTH-1:QUARTER_SHIFT] == 2'(q)) begin
+        next_low[q] <= (1 << LOW_WIDTH)'(1) << next_index_new[LOW_WIDTH-1:0];
+      end else begin
+        next_low[q] <= '0;
+      end
+    end
     next_high <= (1 << HIGH_WIDTH)'(1) << next_index_new[INDEX_WIDTH-1:LOW_WIDTH];
   end
 
@@ -79,7 +103,7 @@ module frame_queue #(
   always_comb begin
     next_entry = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (next_high[i >> LOW_WIDTH] && next_low[i % (1 << LOW_WIDTH)]) begin
+      if (next_high[i >> LOW_WIDTH] && next_low[i >> QUARTER_SHIFT][i % (1 << LOW_WIDTH)]) begin
         next_entry = next_entry | entries[i];
       end
     end

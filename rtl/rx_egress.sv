@@ -34,12 +34,24 @@ module rx_egress (
 
   assign in_word = {out_user, out_last, out_keep, out_data};
 
+  // Retime the core reset beside the port, because the shared reset net spans
+  // the die and leaves no time for logic behind it. The egress enters and
+  // leaves reset one cycle after the core reset. The output valid takes the
+  // core reset itself, so that client_rx_tvalid falls in time. It stays low
+  // in the extra cycle at the end, because the FIFO is still in reset then
+  // and the skid words are empty.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // Register the pins for the next cycle
   logic ready_seen;
   logic last_seen;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       ready_seen <= 1'b0;
     end else begin
       ready_seen <= client_rx_tready;
@@ -81,7 +93,7 @@ module rx_egress (
     // output register's load enable. A word that left frees one credit, and
     // an offered word that loaded leaves the skid words.
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_local) begin
         valid_seen <= 1'b0;
         offer_seen <= 1'b0;
       end else begin
@@ -98,7 +110,7 @@ module rx_egress (
     assign next_count = held_count + out_valid;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_local) begin
         skid_head <= '0;
         skid_tail <= '0;
         skid_count <= '0;
@@ -121,7 +133,7 @@ module rx_egress (
     // the current offer stays and once for the case that it loads. The last
     // bit of each choice stands for the incoming word.
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_local) begin
         pick_kept <= {1'b1, SKID_WORDS'(0)};
         pick_taken <= {1'b1, SKID_WORDS'(0)};
       end else begin
@@ -168,7 +180,7 @@ module rx_egress (
   end
 
   // Check the credit count against the skid words
-  assert property (@(posedge clk) disable iff (rst) !(out_valid && g_slice[0].held_count == INDEX_WIDTH'(SKID_WORDS)));
+  assert property (@(posedge clk) disable iff (rst_local) !(out_valid && g_slice[0].held_count == INDEX_WIDTH'(SKID_WORDS)));
 
   // ports from the first slice
   logic sent;
@@ -179,7 +191,7 @@ module rx_egress (
   assign out_credit = sent;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       ev_frame <= 1'b0;
     end else begin
       ev_frame <= sent & last_seen;

@@ -21,6 +21,16 @@ module rx_fifo (
 
   import gfpm_pkg::*;
 
+  // Retime the core reset beside the macros, because the shared reset net
+  // spans the die and leaves no time for logic behind it. The FIFO enters and
+  // leaves reset one cycle after the core reset. The extractor is in reset in
+  // the first extra cycle and has no word to write in the second.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // Pipeline the write bus
   logic         bus_valid     [BUS_STAGES];
   logic [255:0] bus_data      [BUS_STAGES];
@@ -29,7 +39,7 @@ module rx_fifo (
   logic         bus_end_error [BUS_STAGES];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       for (int i = 0; i < BUS_STAGES; i++) begin
         bus_valid[i] <= 1'b0;
         bus_end_valid[i] <= 1'b0;
@@ -63,7 +73,7 @@ module rx_fifo (
   logic [8:0] write_ptr;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       write_ptr <= '0;
     end else if (word_valid) begin
       write_ptr <= write_ptr + 1'b1;
@@ -79,7 +89,7 @@ module rx_fifo (
   logic        push_error;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       word_arrived <= 1'b0;
       push_valid <= 1'b0;
     end else begin
@@ -105,7 +115,7 @@ module rx_fifo (
     .BYTES_WIDTH (16)
   ) u_queue (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_local),
     .scan_en    (scan_en),
     .push       (push_valid),
     .push_bytes (push_bytes),
@@ -134,7 +144,7 @@ module rx_fifo (
   assign pop = read_go & read_last;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       stored_words <= '0;
       credits <= 3'(EGRESS_WORDS);
       read_ptr <= '0;
@@ -151,7 +161,7 @@ module rx_fifo (
 
   fifo_banks u_banks (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst_local),
     .scan_en  (scan_en),
     .wr_valid (word_valid),
     .wr_addr  (write_ptr),
@@ -187,7 +197,7 @@ module rx_fifo (
   logic entry_stage [BUS_STAGES];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       for (int i = 0; i < BUS_STAGES; i++) begin
         word_stage[i] <= 1'b0;
         entry_stage[i] <= 1'b0;

@@ -116,24 +116,45 @@ module stat_counters
     end
   end
 
-  // register events
-  logic [COUNTERS-1:0][3:0] event_count;
+  // Retime the core reset beside each counter, because the shared reset net
+  // spans the die and leaves no time for the adders behind it. The counts are
+  // cleared one cycle after the core reset and start one cycle after it ends,
+  // when the first events of the other units arrive. Each copy loads only
+  // while the core reset or the copy itself is high, so that synthesis keeps
+  // the copies apart.
+  logic [COUNTERS-1:0] rst_local;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      event_count <= '0;
-    end else begin
-      event_count[CNT_TX_FRAMES] <= {3'd0, ev_tx_frame};
-      event_count[CNT_TX_IDLES] <= ev_tx_idles;
-      event_count[CNT_TX_ERRORED] <= {3'd0, ev_tx_errored};
-      event_count[CNT_TX_OVERFLOW] <= {3'd0, ev_tx_overflow};
-      event_count[CNT_RX_FRAMES] <= {3'd0, ev_rx_frame};
-      event_count[CNT_RX_IDLES] <= ev_rx_idles;
-      event_count[CNT_RX_CORRECTED] <= ev_rx_corrected;
-      event_count[CNT_RX_UNCORRECTABLE] <= ev_rx_uncorrectable;
-      event_count[CNT_RX_OVERFLOW] <= ev_rx_overflow;
-      event_count[CNT_RX_DISCARDS] <= ev_rx_discard;
-      event_count[CNT_RX_SYNC_LOSSES] <= {3'd0, ev_rx_sync_loss};
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (rst || rst_local[i]) begin
+        rst_local[i] <= rst;
+      end
+    end
+  end
+
+  // register events
+  logic [COUNTERS-1:0][3:0] event_in;
+  logic [COUNTERS-1:0][3:0] event_count;
+
+  assign event_in[CNT_TX_FRAMES] = {3'd0, ev_tx_frame};
+  assign event_in[CNT_TX_IDLES] = ev_tx_idles;
+  assign event_in[CNT_TX_ERRORED] = {3'd0, ev_tx_errored};
+  assign event_in[CNT_TX_OVERFLOW] = {3'd0, ev_tx_overflow};
+  assign event_in[CNT_RX_FRAMES] = {3'd0, ev_rx_frame};
+  assign event_in[CNT_RX_IDLES] = ev_rx_idles;
+  assign event_in[CNT_RX_CORRECTED] = ev_rx_corrected;
+  assign event_in[CNT_RX_UNCORRECTABLE] = ev_rx_uncorrectable;
+  assign event_in[CNT_RX_OVERFLOW] = ev_rx_overflow;
+  assign event_in[CNT_RX_DISCARDS] = ev_rx_discard;
+  assign event_in[CNT_RX_SYNC_LOSSES] = {3'd0, ev_rx_sync_loss};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (rst_local[i]) begin
+        event_count[i] <= '0;
+      end else begin
+        event_count[i] <= event_in[i];
+      end
     end
   end
 
@@ -144,12 +165,12 @@ module stat_counters
   logic [COUNTERS-1:0]       carry;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      count_low <= '0;
-      count_high <= '0;
-      carry <= '0;
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (rst_local[i]) begin
+        count_low[i] <= '0;
+        count_high[i] <= '0;
+        carry[i] <= 1'b0;
+      end else begin
         {carry[i], count_low[i]} <= {1'b0, count_low[i]} + 17'(event_count[i]);
         count_high[i] <= count_high[i] + 16'(carry[i]);
       end

@@ -16,11 +16,22 @@ module tx_gearbox (
 
   localparam int HALVES = 2 * GEARBOX_BEATS;
 
+  // Retime the core reset beside the gearbox, because the shared reset net
+  // spans the die and leaves no time for logic behind it. The buffer enters
+  // and leaves reset one cycle after the core reset, while the data and valid
+  // pins take the core reset at once. The encapsulator is in reset in the first
+  // extra cycle, and its first beat is taken after the second.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // request pin register
   logic [1:0] request;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       request <= '0;
     end else begin
       request <= framer_tx_req;
@@ -34,7 +45,7 @@ module tx_gearbox (
   logic [127:0] odd_bank [GEARBOX_BEATS];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       tail <= '0;
     end else if (beat_valid) begin
       tail <= (tail == 3'(GEARBOX_BEATS - 1)) ? 3'd0 : tail + 3'd1;
@@ -91,7 +102,7 @@ module tx_gearbox (
   // Return a credit as soon as halves are taken, because their slots are read two cycles later
   // and the next beat cannot arrive sooner than three.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       head <= '0;
       stored <= '0;
       started <= 1'b0;
@@ -107,8 +118,8 @@ module tx_gearbox (
   end
 
   // The encapsulator keeps the buffer ahead of every request once it has started.
-  assert property (@(posedge clk) disable iff (rst) {2'd0, take} <= available);
-  assert property (@(posedge clk) disable iff (rst) available <= 4'(HALVES));
+  assert property (@(posedge clk) disable iff (rst_local) {2'd0, take} <= available);
+  assert property (@(posedge clk) disable iff (rst_local) available <= 4'(HALVES));
 
   // pick the slots for each half of the answer
   logic [GEARBOX_BEATS-1:0] low_even;
@@ -138,7 +149,7 @@ module tx_gearbox (
   logic [4*GEARBOX_BEATS-1:0] read_slots;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       select_answer <= '0;
       read_answer <= '0;
       select_slots <= '0;
