@@ -35,9 +35,11 @@ module gfp_encap (
   logic       enabled;
   logic       frame_room;
   logic       taken_lead;
-  logic       taken_frame;
+  logic       taken_whole;
+  logic       taken_cut;
   logic [5:0] lead_share;
-  logic [5:0] frame_share;
+  logic [4:0] frame_lead;
+  logic [4:0] frame_position;
 
   assign enabled = tx_enable & cfg_valid;
 
@@ -59,22 +61,20 @@ module gfp_encap (
 
   // frame being read
   logic [9:0] words_left;
+  logic       words_pending;
   logic [5:0] last_count;
   logic [2:0] last_extra;
   logic [5:0] last_reserve;
   logic       last_spill;
   logic [8:0] in_flight;
-  logic [8:0] spill_flight;
   logic       last_word;
   logic       frame_error;
-  logic       frame_first;
   logic       bubble;
   logic [3:0] tags_used;
 
   logic [5:0] tag_count_in;
   logic [2:0] tag_extra_in;
   logic [5:0] reserve_bytes;
-  logic [5:0] taken_bytes;
   logic       spill_word;
   logic       room_if_spill;
   logic       room_if_word;
@@ -96,44 +96,39 @@ module gfp_encap (
 
   // Issue a read only while the ring can take all payload in flight, because returned words
   // cannot be held back. A last word is held to a full word's limit, or four bytes less when
-  // it spills, so that one limit serves every compare.
-  //
-  // The count still holds the line's share of the last beat, which widens the limit. The limit
-  // is a multiple of 64 and the share is below 64, so only the low six bits need a full compare.
+  // it spills, so that one limit serves every compare. The count is kept net of the line's
+  // share, so each limit is a compare with a constant.
   assign spill_word = last_word & last_spill;
-  assign room_if_word = (in_flight[8:6] < WORD_LIMIT[8:6])
-                      | ((in_flight[8:6] == WORD_LIMIT[8:6]) & (in_flight[5:0] <= taken_bytes));
-  assign room_if_spill = (spill_flight[8:6] < WORD_LIMIT[8:6])
-                       | ((spill_flight[8:6] == WORD_LIMIT[8:6]) & (spill_flight[5:0] <= taken_bytes));
+  assign room_if_word = (in_flight <= WORD_LIMIT);
+  assign room_if_spill = (in_flight <= WORD_LIMIT - 9'd4);
   assign ring_room = frame_error | (spill_word & room_if_spill) | (!spill_word & room_if_word);
 
-  // A ring size that breaks the split compare must fail here.
-  assert property (@(posedge clk) WORD_LIMIT[5:0] == '0);
-  assign issue = (words_left != '0) & !bubble & (tags_used != 4'(TAG_SLOTS)) & ring_room;
-  assign frame_done = (words_left == '0) | (last_word & issue);
+  assign issue = words_pending & !bubble & (tags_used != 4'(TAG_SLOTS)) & ring_room;
+  assign frame_done = !words_pending | (last_word & issue);
   assign q_pop = q_valid & enabled & frame_done & frame_room & !rst;
 
   // The FIFO registers the request at its input, so it leaves here without a register.
   assign rd_req = issue & !rst;
 
-  // load the next frame, then step through its words
+  // Load the next frame, then step through its words. A flag mirrors a nonzero count, so the
+  // read decision needs no wide compare.
   always_ff @(posedge clk) begin
     if (rst) begin
       words_left <= '0;
+      words_pending <= 1'b0;
       last_word <= 1'b0;
-      frame_first <= 1'b0;
       bubble <= 1'b0;
     end else begin
       // Skip one read slot after a last word that spills, so the extra payload word has a free cycle.
       bubble <= issue & last_word & !frame_error & (last_extra != '0);
       if (q_pop) begin
         words_left <= 10'((q_bytes + 16'd31) >> 5);
+        words_pending <= (q_bytes != '0);
         last_word <= (q_bytes <= 16'd32);
-        frame_first <= 1'b1;
       end else if (issue) begin
         words_left <= words_left - 10'd1;
+        words_pending <= !last_word;
         last_word <= (words_left == 10'd2);
-        frame_first <= 1'b0;
       end
     end
   end
@@ -154,36 +149,33 @@ module gfp_encap (
     end
   end
 
-  // count payload bytes promised to the ring and not yet taken by the line
-  logic [8:0] flight_kept;
-  logic [8:0] flight_added;
-  logic [8:0] spill_kept;
-  logic [8:0] spill_added;
+  // Count payload bytes promised to the ring and not yet taken by the line. Every sum that a
+  // read and a starting frame can need is formed ahead of the choice, which then only selects.
+  logic [8:0] flight_base;
+  logic [8:0] flight_whole;
+  logic [8:0] flight_cut;
+  logic [8:0] added_base;
+  logic [8:0] added_whole;
+  logic [8:0] added_cut;
   logic       add;
+  logic       keep_base;
 
-  // Take the line's share off a cycle late, so the count does not wait for the line decision.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      taken_bytes <= '0;
-    end else begin
-      taken_bytes <= ({6{taken_lead}} & lead_share) | ({6{taken_frame}} & frame_share);
-    end
-  end
-
-  assign flight_kept = in_flight - {3'd0, taken_bytes};
-  assign flight_added = in_flight + {3'd0, reserve_bytes} - {3'd0, taken_bytes};
-  assign spill_kept = spill_flight - {3'd0, taken_bytes};
-  assign spill_added = spill_flight + {3'd0, reserve_bytes} - {3'd0, taken_bytes};
   assign add = issue & !frame_error;
+  assign flight_base = in_flight - {3'd0, {6{taken_lead}} & lead_share};
+  assign flight_whole = flight_base - {4'd0, frame_lead};
+  assign flight_cut = flight_base + {4'd0, frame_position} - 9'd28;
+  assign added_base = flight_base + {3'd0, reserve_bytes};
+  assign added_whole = flight_whole + {3'd0, reserve_bytes};
+  assign added_cut = flight_cut + {3'd0, reserve_bytes};
+  assign keep_base = !taken_whole & !taken_cut;
 
-  // keep a second count four bytes higher for spilling last words
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;
-      spill_flight <= 9'd4;
     end else begin
-      in_flight <= ({9{!add}} & flight_kept) | ({9{add}} & flight_added);
-      spill_flight <= ({9{!add}} & spill_kept) | ({9{add}} & spill_added);
+      in_flight <= ({9{!add & keep_base}} & flight_base) | ({9{!add & taken_whole}} & flight_whole)
+                 | ({9{!add & taken_cut}} & flight_cut) | ({9{add & keep_base}} & added_base)
+                 | ({9{add & taken_whole}} & added_whole) | ({9{add & taken_cut}} & added_cut);
     end
   end
 
@@ -204,7 +196,7 @@ module gfp_encap (
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAG_SLOTS; i++) begin
       if (issue && tag_slot == 4'(i)) begin
-        tags[i] <= {frame_error, frame_first, tag_count_in, tag_extra_in};
+        tags[i] <= {frame_error, last_word, tag_count_in, tag_extra_in};
       end else if (read_valid && i < TAG_SLOTS - 1) begin
         tags[i] <= tags[i + 1];
       end
@@ -214,46 +206,46 @@ module gfp_encap (
   // Each payload word carries the four bytes held back from the previous word ahead of 28 new
   // bytes. A frame's first word carries the payload header there instead.
   logic         tag_discard;
-  logic         tag_first;
+  logic         tag_last;
   logic [5:0]   tag_count;
   logic [2:0]   tag_extra;
   logic [15:0]  type_hec;
-  logic [31:0]  carry;
+  logic [31:0]  payload_header;
+  logic [31:0]  lead_word;
+  logic         next_first;
   logic         extra_pending;
   logic [2:0]   extra_bytes;
   logic         take_word;
-  logic [255:0] word_data;
-  logic [5:0]   word_count;
-  logic         word_valid;
+  logic         ends_frame;
 
-  assign {tag_discard, tag_first, tag_count, tag_extra} = tags[0];
+  assign {tag_discard, tag_last, tag_count, tag_extra} = tags[0];
   assign type_hec = crc16(payload_type);
+  assign payload_header = {type_hec[7:0], type_hec[15:8], payload_type[7:0], payload_type[15:8]};
   assign take_word = read_valid & !tag_discard;
+  assign ends_frame = tag_last & (tag_extra == '0);
 
-  // Choose the first four bytes from the tag alone, so the read valid drives only the byte count.
-  always_comb begin
-    word_data = {read_data[223:0], carry};
-    if (tag_first && !extra_pending) begin
-      word_data[31:0] = {type_hec[7:0], type_hec[15:8], payload_type[7:0], payload_type[15:8]};
+  // Load the payload header into the held bytes as soon as the next word is known to start a
+  // frame, so that the packer's word needs no select behind the late read valid.
+  always_ff @(posedge clk) begin
+    if (take_word && !ends_frame) begin
+      lead_word <= read_data[255:224];
+    end else if (take_word || extra_pending || next_first) begin
+      lead_word <= payload_header;
     end
   end
 
-  // size the word from flops, and let the late read valid only qualify it
-  assign word_count = extra_pending ? {3'd0, extra_bytes} : tag_count;
-  assign word_valid = take_word | extra_pending;
-
-  // hold the last four bytes for the next payload word
   always_ff @(posedge clk) begin
     if (take_word) begin
-      carry <= read_data[255:224];
       extra_bytes <= tag_extra;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      next_first <= 1'b1;
       extra_pending <= 1'b0;
     end else begin
+      next_first <= (take_word & ends_frame) | extra_pending | (next_first & !take_word);
       extra_pending <= take_word & (tag_extra != '0);
     end
   end
@@ -280,9 +272,11 @@ module gfp_encap (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
-    .word_valid  (word_valid),
-    .word_count  (word_count),
-    .word_data   (word_data),
+    .word_take   (take_word),
+    .word_extra  (extra_pending),
+    .count_word  (tag_count),
+    .count_extra (extra_bytes),
+    .word_data   ({read_data[223:0], lead_word}),
     .write_count (write_count),
     .ring        (ring)
   );
@@ -290,23 +284,25 @@ module gfp_encap (
   line_packer #(
     .RING_BLOCKS (RING_BLOCKS)
   ) u_line_packer (
-    .clk         (clk),
-    .rst         (rst),
-    .enabled     (enabled),
-    .frame_push  (q_pop & !q_error),
-    .frame_bytes (q_bytes[14:0]),
-    .frame_room  (frame_room),
-    .arriving    (write_count),
-    .ring        (ring),
-    .taken_lead  (taken_lead),
-    .taken_frame (taken_frame),
-    .lead_share  (lead_share),
-    .frame_share (frame_share),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .beat_credit (beat_credit),
-    .ev_frame    (ev_frame),
-    .ev_idles    (ev_idles)
+    .clk            (clk),
+    .rst            (rst),
+    .enabled        (enabled),
+    .frame_push     (q_pop & !q_error),
+    .frame_bytes    (q_bytes[14:0]),
+    .frame_room     (frame_room),
+    .arriving       (write_count),
+    .ring           (ring),
+    .taken_lead     (taken_lead),
+    .taken_whole    (taken_whole),
+    .taken_cut      (taken_cut),
+    .lead_share     (lead_share),
+    .frame_lead     (frame_lead),
+    .frame_position (frame_position),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_credit    (beat_credit),
+    .ev_frame       (ev_frame),
+    .ev_idles       (ev_idles)
   );
 
 endmodule

@@ -6,8 +6,10 @@ module payload_packer #(
   input  logic                       clk,
   input  logic                       rst,
   input  logic                       scan_en,
-  input  logic                       word_valid,
-  input  logic [5:0]                 word_count,
+  input  logic                       word_take,
+  input  logic                       word_extra,
+  input  logic [5:0]                 count_word,
+  input  logic [2:0]                 count_extra,
   input  logic [255:0]               word_data,
   output logic [5:0]                 write_count,
   output logic [RING_BLOCKS*256-1:0] ring
@@ -15,51 +17,68 @@ module payload_packer #(
 
   localparam int BLOCK_BITS = $clog2(RING_BLOCKS);
 
-  // stream write position
+  // Sum the fill with both word sizes ahead of the late valids, which then only select.
   logic [BLOCK_BITS-1:0] block;
   logic [BLOCK_BITS-1:0] next_block;
   logic [4:0]            fill;
-  logic [5:0]            fill_end;
+  logic [5:0]            end_word;
+  logic [5:0]            end_extra;
+  logic [4:0]            fill_next;
+  logic                  block_done;
+  logic [5:0]            word_count;
 
-  assign fill_end = {1'b0, fill} + word_count;
+  assign end_word = {1'b0, fill} + count_word;
+  assign end_extra = {1'b0, fill} + {3'd0, count_extra};
+  assign fill_next = ({5{word_take}} & end_word[4:0]) | ({5{word_extra}} & end_extra[4:0])
+                   | ({5{!word_take & !word_extra}} & fill);
+  assign block_done = (word_take & end_word[5]) | (word_extra & end_extra[5]);
+  assign word_count = ({6{word_take}} & count_word) | ({6{word_extra}} & {3'd0, count_extra});
   assign next_block = (block == BLOCK_BITS'(RING_BLOCKS - 1)) ? '0 : block + 1'b1;
 
+  // stream write position
   always_ff @(posedge clk) begin
     if (rst) begin
       block <= '0;
       fill <= '0;
     end else begin
-      if (word_valid) begin
-        fill <= fill_end[4:0];
-      end
-      if (word_valid && fill_end[5]) begin
+      fill <= fill_next;
+      if (block_done) begin
         block <= next_block;
       end
     end
   end
 
-  // rotate each word and its byte mask to the stream position
-  logic [255:0] rotated;
-  logic [31:0]  word_mask;
-  logic [31:0]  turned;
-  logic [31:0]  landing;
+  // Give every byte lane its own copy of the fill, so that no select bit drives more than one
+  // lane of the rotation. The keep attribute stops synthesis from merging the copies.
+  logic [4:0] lane_fill [32];
 
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      word_mask[i] = (6'(i) < word_count);
-    end
-    rotated = word_data;
-    turned = word_mask;
-    for (int s = 0; s < 5; s++) begin
-      if (fill[s]) begin
-        rotated = (rotated << (8 << s)) | (rotated >> (256 - (8 << s)));
-        turned = (turned << (1 << s)) | (turned >> (32 - (1 << s)));
+  for (genvar i = 0; i < 32; i++) begin : g_lane_fill
+    logic [4:0] copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        copy <= '0;
+      end else begin
+        copy <= fill_next;
       end
     end
+
+    assign lane_fill[i] = copy;
   end
 
-  // Qualify the mask after the rotation, because the word valid comes late.
-  assign landing = {32{word_valid}} & turned;
+  // rotate each word to the stream position
+  logic [255:0] stage [6];
+
+  assign stage[0] = word_data;
+
+  for (genvar s = 0; s < 5; s++) begin : g_stage
+    for (genvar i = 0; i < 32; i++) begin : g_byte
+      localparam int FROM = (i + 32 - (1 << s)) % 32;
+
+      assign stage[s+1][8*i +: 8] = lane_fill[i][s] ? stage[s][8*FROM +: 8] : stage[s][8*i +: 8];
+    end
+  end
 
   // split the landing bytes between the open block and the one after it
   logic [31:0] open_bytes;
@@ -67,8 +86,18 @@ module payload_packer #(
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      open_bytes[i] = landing[i] && (5'(i) >= fill);
-      spill_bytes[i] = landing[i] && (5'(i) < fill);
+      logic open_lane;
+      logic open_word;
+      logic open_extra;
+      logic spill_word;
+      logic spill_extra;
+      open_lane = (5'(i) >= lane_fill[i]);
+      open_word = (end_word > 6'(i));
+      open_extra = (end_extra > 6'(i));
+      spill_word = end_word[5] && (end_word[4:0] > 5'(i));
+      spill_extra = end_extra[5] && (end_extra[4:0] > 5'(i));
+      open_bytes[i] = open_lane && ((word_take && open_word) || (word_extra && open_extra));
+      spill_bytes[i] = !open_lane && ((word_take && spill_word) || (word_extra && spill_extra));
     end
   end
 
@@ -85,14 +114,14 @@ module payload_packer #(
       write_block <= '0;
       write_next_block <= '0;
     end else begin
-      write_count <= {6{word_valid}} & word_count;
+      write_count <= word_count;
       write_block <= RING_BLOCKS'(1) << block;
       write_next_block <= RING_BLOCKS'(1) << next_block;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_data <= rotated;
+    write_data <= stage[5];
     write_open <= open_bytes;
     write_spill <= spill_bytes;
   end
