@@ -71,10 +71,20 @@ module rx_extract
     return total;
   endfunction
 
-  // ---------------------------------------------------------------------
-  // Stage 1: hold each beat, then compact its payload bytes
+  // retime the reset beside the extractor
+  // The reset arrives from the far end of the die and would otherwise reach
+  // every control flop here through one long buffer tree. The extractor
+  // leaves reset one cycle after its neighbours, before any beat can reach it.
+  logic local_rst;
 
-  logic [31:0]  held_keep;
+  always_ff @(posedge clk) begin
+    local_rst <= rst;
+  end
+
+  // ---------------------------------------------------------------------
+  // Stage 1: hold each beat, then compact its payload bytes over two cycles
+
+  logic [31:0]  routed_keep;
   logic [255:0] packed_data;
   logic [31:0]  packed_valid;
   logic [31:0]  packed_start;
@@ -87,7 +97,7 @@ module rx_extract
     .keep_in     (dl_payload),
     .start_in    (dl_start),
     .deliver_in  (dl_deliver),
-    .held_keep   (held_keep),
+    .lane_keep   (routed_keep),
     .data_out    (packed_data),
     .valid_out   (packed_valid),
     .start_out   (packed_start),
@@ -104,19 +114,24 @@ module rx_extract
     tail_end = |(dl_end & dl_payload & ~payload_after);
   end
 
-  logic s0_valid;
-  logic s0_tail_end;
+  logic held_valid;
+  logic held_tail_end;
+  logic routed_valid;
+  logic routed_tail_end;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      s0_valid <= 1'b0;
+    if (local_rst) begin
+      held_valid <= 1'b0;
+      routed_valid <= 1'b0;
     end else begin
-      s0_valid <= dl_valid && (dl_payload != '0);
+      held_valid <= dl_valid && (dl_payload != '0);
+      routed_valid <= held_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s0_tail_end <= tail_end;
+    held_tail_end <= tail_end;
+    routed_tail_end <= held_tail_end;
   end
 
   logic         s1_valid;
@@ -126,12 +141,33 @@ module rx_extract
   logic [31:0]  s1_deliver;
   logic [5:0]   s1_count;
   logic         s1_tail_end;
+  logic [31:0]  s1_in_header;
+  logic [1:0]   s1_header_byte [32];
+
+  // find the header byte each position holds
+  // The positions are worked out from the packed starts ahead of the
+  // register, so the header checks see a registered select per byte.
+  logic [31:0] in_header;
+  logic [1:0]  header_byte [32];
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      in_header[k] = 1'b0;
+      header_byte[k] = 2'd0;
+      for (int j = 3; j >= 0; j--) begin
+        if (k >= j && packed_start[(k+32-j)%32]) begin
+          in_header[k] = 1'b1;
+          header_byte[k] = 2'(j);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= s0_valid;
+      s1_valid <= routed_valid;
     end
   end
 
@@ -141,7 +177,9 @@ module rx_extract
     s1_start <= packed_start;
     s1_deliver <= packed_deliver;
     s1_count <= packed_count;
-    s1_tail_end <= s0_tail_end;
+    s1_tail_end <= routed_tail_end;
+    s1_in_header <= in_header;
+    s1_header_byte <= header_byte;
   end
 
   // ---------------------------------------------------------------------
@@ -170,7 +208,7 @@ module rx_extract
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 6; g++) begin
-      if (s0_valid || held_keep[g]) begin
+      if (routed_valid || routed_keep[g]) begin
         group_count[g] <= packed_count;
       end
     end
@@ -192,7 +230,7 @@ module rx_extract
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       history <= '0;
     end else if (s1_valid) begin
       for (int b = 0; b < 6; b++) begin
@@ -237,17 +275,12 @@ module rx_extract
   always_comb begin
     for (int k = 0; k < 32; k++) begin
       logic [1:0] index;
-      index = 2'd0;
-      if (s1_start[k]) begin
-        index = 2'd0;
-      end else if (k >= 1 && s1_start[(k+31)%32]) begin
-        index = 2'd1;
-      end else if (k >= 2 && s1_start[(k+30)%32]) begin
-        index = 2'd2;
-      end else if (k >= 3 && s1_start[(k+29)%32]) begin
-        index = 2'd3;
+      if (s1_in_header[k]) begin
+        index = s1_header_byte[k];
       end else if (k < 3) begin
         index = 2'(k) - pending_missing;
+      end else begin
+        index = 2'd0;
       end
       expected_byte[k] = expected[8*(3-int'(index)) +: 8];
       byte_match[k] = (clear_byte[k] == expected_byte[k]) | !s1_mask[k];
@@ -327,7 +360,7 @@ module rx_extract
   // A valid beat always closes an open header, so the state simply follows
   // each valid beat.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       pending <= 1'b0;
     end else if (s1_valid) begin
       pending <= next_pending;
@@ -386,7 +419,7 @@ module rx_extract
   logic [4:0]  t_first_end;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       t_valid <= 1'b0;
     end else begin
       t_valid <= s1_valid;
@@ -440,7 +473,7 @@ module rx_extract
     end
     lane_earlier = any_below(lane_start) | {32{t_carried_keep}};
     lane_first = lane_start & ~lane_earlier;
-    lane_after = lane_first | any_below(lane_first) | {32{t_carried_keep}};
+    lane_after = lane_start | lane_earlier;
     lane_tail = t_end & lane_after;
     lane_stop = lane_tail & ~any_below(lane_tail);
     lane_found = t_carried_keep | (|lane_start);
@@ -477,7 +510,7 @@ module rx_extract
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       next_fill <= '0;
     end else if (t_valid && !t_tail_end) begin
       if (t_start != '0) begin
@@ -510,7 +543,7 @@ module rx_extract
   logic [4:0]   group_shift [16];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       s2_valid <= 1'b0;
     end else begin
       s2_valid <= t_valid;
@@ -700,8 +733,6 @@ module rx_extract
   logic        frame_live_next;
   logic [5:0]  run_length;
   logic [5:0]  tail_length;
-  logic [5:0]  first_length;
-  logic [5:0]  second_length;
   logic [5:0]  keep_length;
   logic [5:0]  start_length;
 
@@ -727,18 +758,27 @@ module rx_extract
     live_keep_length = (t_valid && !t_first_end_found) ? 6'(next_fill) : 6'd0;
   end
 
+  // mark the bytes each port writes
+  // The backlog registers these marks itself as its byte and slot selects.
+  // Each byte compares the early lengths and the late decision only picks.
+  logic [31:0] first_lanes;
+  logic [31:0] second_lanes;
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      first_lanes[j] = !frame_live_next || (6'(j) < live_run_length);
+      second_lanes[j] = !(frame_live_next && live_two) || (6'(j) < live_tail_length);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       run_length <= '0;
       tail_length <= '0;
-      first_length <= '0;
-      second_length <= '0;
       keep_length <= '0;
     end else begin
       run_length <= frame_live_next ? live_run_length : 6'd0;
       tail_length <= frame_live_next ? live_tail_length : 6'd0;
-      first_length <= frame_live_next ? live_run_length : 6'd32;
-      second_length <= (frame_live_next && live_two) ? live_tail_length : 6'd32;
       keep_length <= frame_live_next ? live_keep_length : 6'd0;
     end
   end
@@ -757,24 +797,24 @@ module rx_extract
   word_backlog #(
     .DEPTH (BACKLOG_WORDS)
   ) u_word_backlog (
-    .clk           (clk),
-    .rst           (rst),
-    .first_valid   (first_valid | lane_entry),
-    .first_length  (first_length),
-    .first_word    (first_valid ? first_word : 1'b1),
-    .first_data    (port_first),
-    .first_end     (first_valid ? first_end_flag : 1'b1),
-    .first_bytes   (first_valid ? first_bytes : lane_bytes),
-    .first_error   (first_valid & run_cut),
-    .second_valid  (second_valid | (first_valid & lane_entry)),
-    .second_length (second_length),
-    .second_data   (port_second),
-    .second_bytes  (second_valid ? run_bytes : lane_bytes),
-    .head_word     (wr_valid),
-    .head_data     (wr_data),
-    .head_end      (end_valid),
-    .head_bytes    (end_bytes),
-    .head_error    (end_error)
+    .clk                (clk),
+    .rst                (local_rst),
+    .first_valid        (first_valid | lane_entry),
+    .next_first_lanes   (first_lanes),
+    .first_word         (first_valid ? first_word : 1'b1),
+    .first_data         (port_first),
+    .first_end          (first_valid ? first_end_flag : 1'b1),
+    .first_bytes        (first_valid ? first_bytes : lane_bytes),
+    .first_error        (first_valid & run_cut),
+    .second_valid       (second_valid | (first_valid & lane_entry)),
+    .next_second_lanes  (second_lanes),
+    .second_data        (port_second),
+    .second_bytes       (second_valid ? run_bytes : lane_bytes),
+    .head_word          (wr_valid),
+    .head_data          (wr_data),
+    .head_end           (end_valid),
+    .head_bytes         (end_bytes),
+    .head_error         (end_error)
   );
 
   // advance the running frame
@@ -784,7 +824,7 @@ module rx_extract
   assign frame_live_next = s2_valid ? (run_continues | (lane_keep & !s2_lane_inside) | late_take) : frame_live;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       frame_live <= 1'b0;
       frame_reserved <= 1'b0;
     end else if (s2_valid) begin
@@ -818,7 +858,7 @@ module rx_extract
 
   // count free backlog slots
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       backlog_room <= 3'(BACKLOG_WORDS);
     end else begin
       backlog_room <= backlog_room + 3'(drain) - 3'(run_entries) - 3'(lane_entry);
@@ -835,7 +875,7 @@ module rx_extract
   logic entry_back;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       word_back <= 1'b0;
       entry_back <= 1'b0;
     end else begin
@@ -844,48 +884,70 @@ module rx_extract
     end
   end
 
-  // Form every possible new count and its flags ahead of the late decisions.
-  logic [9:0] word_next       [5];
-  logic [8:0] entry_next      [3];
+  // Apply each cycle's spent and returned credits to the counts a cycle
+  // later, so that the late decisions only select the flags below.
+  logic [2:0] word_spent;
+  logic [1:0] entry_spent;
+  logic       word_back_late;
+  logic       entry_back_late;
+  logic [9:0] word_now;
+  logic [8:0] entry_now;
+
+  assign word_now = word_credit + 10'(word_back_late) - 10'(word_spent);
+  assign entry_now = entry_credit + 9'(entry_back_late) - 9'(entry_spent);
+
+  // compare the counts with the few amounts a beat can take
+  logic [8:0] word_reach;
+  logic [4:0] entry_reach;
   logic [4:1] word_next_flag  [5];
   logic [2:1] entry_next_flag [3];
 
   always_comb begin
+    for (int m = 0; m < 9; m++) begin
+      word_reach[m] = (word_now + 10'(word_back) >= 10'(m));
+    end
+    for (int m = 0; m < 5; m++) begin
+      entry_reach[m] = (entry_now + 9'(entry_back) >= 9'(m));
+    end
     for (int c = 0; c < 5; c++) begin
-      word_next[c] = word_credit + 10'(word_back) - 10'(c);
       for (int k = 1; k <= 4; k++) begin
-        word_next_flag[c][k] = (word_next[c] >= 10'(k));
+        word_next_flag[c][k] = word_reach[c+k];
       end
     end
     for (int c = 0; c < 3; c++) begin
-      entry_next[c] = entry_credit + 9'(entry_back) - 9'(c);
       for (int k = 1; k <= 2; k++) begin
-        entry_next_flag[c][k] = (entry_next[c] >= 9'(k));
+        entry_next_flag[c][k] = entry_reach[c+k];
       end
     end
   end
 
   // select by the running frame's words first and by the new frames last
-  logic [9:0] word_after_run      [3];
   logic [4:1] word_after_run_flag [3];
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      word_after_run[t] = word_next[3'(credit_used) + 3'(t)];
       word_after_run_flag[t] = word_next_flag[3'(credit_used) + 3'(t)];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       word_credit <= 10'(FIFO_WORDS);
+      word_spent <= '0;
+      word_back_late <= 1'b0;
       word_at_least <= '1;
       entry_credit <= 9'(RX_QUEUE_DEPTH);
+      entry_spent <= '0;
+      entry_back_late <= 1'b0;
       entry_at_least <= '1;
     end else begin
-      word_credit <= word_after_run[frames_taken];
+      word_credit <= word_now;
+      word_spent <= 3'(credit_used) + 3'(frames_taken);
+      word_back_late <= word_back;
       word_at_least <= word_after_run_flag[frames_taken];
-      entry_credit <= entry_next[frames_taken];
+      entry_credit <= entry_now;
+      entry_spent <= frames_taken;
+      entry_back_late <= entry_back;
       entry_at_least <= entry_next_flag[frames_taken];
     end
   end
@@ -897,7 +959,7 @@ module rx_extract
   logic       cut;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       offered <= '0;
       taken <= '0;
       cut <= 1'b0;

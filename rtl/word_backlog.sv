@@ -8,14 +8,14 @@ module word_backlog #(
 
   // first and second entry of a cycle
   input  logic         first_valid,
-  input  logic [5:0]   first_length,
+  input  logic [31:0]  next_first_lanes,
   input  logic         first_word,
   input  logic [255:0] first_data,
   input  logic         first_end,
   input  logic [15:0]  first_bytes,
   input  logic         first_error,
   input  logic         second_valid,
-  input  logic [5:0]   second_length,
+  input  logic [31:0]  next_second_lanes,
   input  logic [255:0] second_data,
   input  logic [15:0]  second_bytes,
 
@@ -38,20 +38,44 @@ module word_backlog #(
   // slots always move down by one and no slot needs a hold path.
   logic       drain;
   logic [2:0] next_count;
-  logic [2:0] next_first;
 
   assign drain = (count != 3'd0);
   assign next_count = count - 3'(drain) + 3'(first_valid) + 3'(second_valid);
-  assign next_first = next_count - 3'(next_count != 3'd0);
 
   // pick the slots and bytes each entry writes
-  // The slot for the first entry is kept as a one-hot register, and bytes
-  // past an entry's length are left to the shift, so each byte lane gets its
-  // own write select and no select spans a whole slot.
+  // The byte marks arrive a cycle ahead and are held as one select per byte,
+  // and the slot of each entry as one select per slot and group of four
+  // bytes, so no select spans a whole slot. Bytes past an entry's length are
+  // left to the shift.
   logic [DEPTH-1:0] first_here;
   logic [DEPTH-1:0] second_here;
+  logic [7:0]       first_group  [DEPTH];
+  logic [7:0]       second_group [DEPTH];
   logic [31:0]      first_lane;
   logic [31:0]      second_lane;
+
+  // decode the next first slot for each number of new entries
+  // The slot follows from the count alone for each case, and the late
+  // valids only pick the case.
+  logic [DEPTH-1:0] slot_case [3];
+  logic [DEPTH-1:0] first_next;
+
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      logic [2:0] filled;
+      filled = count - 3'(drain) + 3'(n);
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_case[n][i] = (filled - 3'(filled != 3'd0) == 3'(i));
+      end
+    end
+    if (second_valid) begin
+      first_next = slot_case[2];
+    end else if (first_valid) begin
+      first_next = slot_case[1];
+    end else begin
+      first_next = slot_case[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -59,26 +83,30 @@ module word_backlog #(
         first_here[i] <= (i == 0);
         second_here[i] <= (i == 1);
       end else begin
-        first_here[i] <= (next_first == 3'(i));
-        second_here[i] <= (next_first + 3'd1 == 3'(i));
+        first_here[i] <= first_next[i];
+        second_here[i] <= (i >= 1) && first_next[(i+DEPTH-1)%DEPTH];
       end
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      first_lane[j] = (6'(j) < first_length);
-      second_lane[j] = (6'(j) < second_length);
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int g = 0; g < 8; g++) begin
+        first_group[i][g] <= first_next[i] && next_first_lanes[4*g];
+        second_group[i][g] <= (i >= 1) && first_next[(i+DEPTH-1)%DEPTH] && next_second_lanes[4*g];
+      end
     end
+    first_lane <= next_first_lanes;
+    second_lane <= next_second_lanes;
   end
 
   // write new entries behind the remaining ones
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       for (int j = 0; j < 32; j++) begin
-        if (first_here[i] && first_lane[j]) begin
+        if (first_group[i][j/4] && first_lane[j]) begin
           slot_data[i][j] <= first_data[8*j +: 8];
-        end else if ((second_here[i] && second_lane[j]) || i + 1 == DEPTH) begin
+        end else if ((second_group[i][j/4] && second_lane[j]) || i + 1 == DEPTH) begin
           slot_data[i][j] <= second_data[8*j +: 8];
         end else begin
           slot_data[i][j] <= slot_data[(i+1) % DEPTH][j];
