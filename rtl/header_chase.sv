@@ -8,10 +8,12 @@ module header_chase #(
   input  logic [31:0]      correctable,
   input  logic [31:0]      next_in_beat,
   input  logic [31:0][4:0] next_offset,
-  input  logic [5:0]       pointer_in,
-  input  logic [1:0]       mode_in,
-  output logic [5:0]       pointer_out,
-  output logic [1:0]       mode_out,
+  input  logic [7:0]       block_in,
+  input  logic [3:0]       slot_in,
+  input  logic [2:0]       mode_in,
+  output logic [7:0]       block_out,
+  output logic [3:0]       slot_out,
+  output logic [2:0]       mode_out,
   output logic [31:0]      node,
   output logic [31:0]      accepted,
   output logic [31:0]      found,
@@ -20,96 +22,88 @@ module header_chase #(
   output logic [31:0]      lost
 );
 
-  // Mode 0 is hunt, 1 presync and 2 sync. A pointer of 32 or more lies in a later beat.
-  localparam logic [1:0] HUNT = 2'd0;
-  localparam logic [1:0] PRESYNC = 2'd1;
-  localparam logic [1:0] SYNC = 2'd2;
+  // The chase position travels one-hot as a block of four offsets, a slot within the
+  // block and a mode (hunt, presync, sync). No block is set while the next expected
+  // header lies in a later beat.
 
-  // Headers are at least four bytes apart, so a block of four offsets holds at most one
-  // expected header and at most one header found by the hunt after it. Each block's way
-  // out is worked out for every way in, and the chase only selects among them.
-  logic [7:0][2:0][3:0][5:0] leave_pointer;
-  logic [7:0][2:0][3:0][1:0] leave_mode;
-  logic [7:0][2:0][3:0][2:0] leave_hit;
-  logic [7:0][2:0][3:0][3:0] leave_slot;
+  // Headers are at least four bytes apart, so a block holds at most one expected header
+  // and at most one header found by the hunt after it. Each block's way out is worked out
+  // for every way in, and the chase only selects among them.
   logic [7:0][2:0][3:0][7:0] leave_block;
-  logic [7:0][2:0][3:0][2:0] leave_state;
-  logic [2:0]                hunt_from;
+  logic [7:0][2:0][3:0][3:0] leave_slot;
+  logic [7:0][2:0][3:0][2:0] leave_mode;
+  logic [7:0][2:0][3:0][3:0] leave_found;
+  logic [31:0][7:0]          after_block;
+  logic [31:0][3:0]          after_slot;
+  logic [3:0]                which;
   logic                      pass;
-  logic [4:0]                position;
+  logic                      clear;
+  logic                      searching;
+
+  // Decode where the header after each offset starts
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      for (int i = 0; i < 8; i++) begin
+        after_block[c][i] = next_in_beat[c] && next_offset[c][4:2] == 3'(i) && i > c / 4;
+      end
+      for (int i = 0; i < 4; i++) begin
+        after_slot[c][i] = next_offset[c][1:0] == 2'(i);
+      end
+    end
+  end
 
   // Work out the way out of each block
+  // The header whose successor is taken is found first, one-hot, and the way out is then
+  // an and-or of the decoded successors.
   always_comb begin
-    leave_pointer = '0;
-    leave_mode = '0;
-    leave_hit = '0;
-    leave_slot = '0;
     leave_block = '0;
-    leave_state = '0;
+    leave_slot = '0;
+    leave_mode = '0;
+    leave_found = '0;
     for (int j = FIRST; j <= LAST; j++) begin
       for (int m = 0; m < 3; m++) begin
         for (int k = 0; k < 4; k++) begin
-          position = 5'(4 * j + k);
-          pass = (m == 2) ? correctable[position] : exact[position];
-          hunt_from = (m == 0) ? 3'(k) : 3'(k + 1);
-          leave_pointer[j][m][k] = 6'(4 * j + 4);
-          leave_mode[j][m][k] = HUNT;
-          leave_hit[j][m][k] = 3'd4;
-          for (int i = 3; i >= 0; i--) begin
-            if (3'(i) >= hunt_from && exact[4 * j + i]) begin
-              leave_pointer[j][m][k] = {~next_in_beat[4 * j + i], next_offset[4 * j + i]};
-              leave_mode[j][m][k] = PRESYNC;
-              leave_hit[j][m][k] = 3'(i);
-            end
+          pass = m != 0 && ((m == 2) ? correctable[4 * j + k] : exact[4 * j + k]);
+          which = '0;
+          clear = 1'b1;
+          for (int i = 0; i < 4; i++) begin
+            searching = (m == 0) ? i >= k : i > k;
+            which[i] = searching && clear && exact[4 * j + i] && !pass;
+            clear = clear && !(searching && exact[4 * j + i]);
           end
-          if (m != 0 && pass) begin
-            leave_pointer[j][m][k] = {~next_in_beat[position], next_offset[position]};
-            leave_mode[j][m][k] = SYNC;
-            leave_hit[j][m][k] = 3'd4;
+          if (pass) begin
+            which = 4'(1) << k;
           end
           for (int i = 0; i < 4; i++) begin
-            leave_slot[j][m][k][i] = leave_pointer[j][m][k][1:0] == 2'(i);
+            leave_block[j][m][k] = leave_block[j][m][k] | (after_block[4 * j + i] & {8{which[i]}});
+            leave_slot[j][m][k] = leave_slot[j][m][k] | (after_slot[4 * j + i] & {4{which[i]}});
           end
-          for (int i = 0; i < 3; i++) begin
-            leave_state[j][m][k][i] = leave_mode[j][m][k] == 2'(i);
+          if (!pass && clear) begin
+            if (j < 7) begin
+              leave_block[j][m][k][j + 1] = 1'b1;
+            end
+            leave_slot[j][m][k][0] = 1'b1;
           end
-          for (int i = 0; i < 8; i++) begin
-            leave_block[j][m][k][i] = i > j && i <= LAST && leave_pointer[j][m][k][5:2] == 4'(i);
-          end
+          leave_mode[j][m][k] = {pass, !pass && !clear, !pass && clear};
+          leave_found[j][m][k] = pass ? 4'd0 : which;
         end
       end
     end
   end
 
   // Chase through the blocks in line order
-  // The block, the slot and the mode travel one-hot, so a block selects its way out with
-  // one and-or.
-  logic [7:0] block_hot;
-  logic [3:0] slot_hot;
-  logic [2:0] mode_hot;
-  logic [5:0] pointer;
-  logic [1:0] mode;
-  logic [1:0] slot;
-  logic [2:0] hit;
-  logic [5:0] next_pointer;
-  logic [1:0] next_mode;
-  logic [7:0] next_block;
-  logic [3:0] next_slot;
-  logic [2:0] next_state;
-  logic       select;
+  logic [7:0]       block_hot;
+  logic [3:0]       slot_hot;
+  logic [2:0]       mode_hot;
+  logic [7:0]       next_block;
+  logic [3:0]       next_slot;
+  logic [2:0]       next_mode;
+  logic [2:0][3:0]  select;
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      block_hot[j] = pointer_in[5:2] == 4'(j);
-    end
-    for (int k = 0; k < 4; k++) begin
-      slot_hot[k] = pointer_in[1:0] == 2'(k);
-    end
-    for (int m = 0; m < 3; m++) begin
-      mode_hot[m] = mode_in == 2'(m);
-    end
-    pointer = pointer_in;
-    mode = mode_in;
+    block_hot = block_in;
+    slot_hot = slot_in;
+    mode_hot = mode_in;
     node = '0;
     accepted = '0;
     found = '0;
@@ -117,51 +111,47 @@ module header_chase #(
     failed = '0;
     lost = '0;
     for (int j = FIRST; j <= LAST; j++) begin
-      slot = pointer[1:0];
-
-      // Select the way out of the block
-      next_pointer = '0;
-      next_mode = '0;
-      next_block = '0;
-      next_slot = '0;
-      next_state = '0;
-      hit = '0;
       for (int m = 0; m < 3; m++) begin
         for (int k = 0; k < 4; k++) begin
-          select = mode_hot[m] & slot_hot[k];
-          next_pointer = next_pointer | (leave_pointer[j][m][k] & {6{select}});
-          next_mode = next_mode | (leave_mode[j][m][k] & {2{select}});
-          hit = hit | (leave_hit[j][m][k] & {3{select}});
-          next_block = next_block | (leave_block[j][m][k] & {8{select}});
-          next_slot = next_slot | (leave_slot[j][m][k] & {4{select}});
-          next_state = next_state | (leave_state[j][m][k] & {3{select}});
+          select[m][k] = block_hot[j] & mode_hot[m] & slot_hot[k];
         end
       end
 
       // Record the headers of the block
-      if (block_hot[j] && mode != HUNT) begin
-        node[{3'(j), slot}] = 1'b1;
-        accepted[{3'(j), slot}] = next_mode == SYNC;
-        failed[{3'(j), slot}] = next_mode != SYNC;
-        corrected[{3'(j), slot}] = mode == SYNC && next_mode == SYNC && !exact[{3'(j), slot}];
-        lost[{3'(j), slot}] = mode == SYNC && next_mode != SYNC;
+      for (int k = 0; k < 4; k++) begin
+        node[4 * j + k] = select[1][k] | select[2][k];
+        accepted[4 * j + k] = (select[1][k] & exact[4 * j + k]) | (select[2][k] & correctable[4 * j + k]);
+        failed[4 * j + k] = (select[1][k] & ~exact[4 * j + k]) | (select[2][k] & ~correctable[4 * j + k]);
+        corrected[4 * j + k] = select[2][k] & correctable[4 * j + k] & ~exact[4 * j + k];
+        lost[4 * j + k] = select[2][k] & ~correctable[4 * j + k];
       end
-      if (block_hot[j] && !hit[2]) begin
-        found[{3'(j), hit[1:0]}] = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        for (int m = 0; m < 3; m++) begin
+          for (int k = 0; k < 4; k++) begin
+            found[4 * j + i] = found[4 * j + i] | (select[m][k] & leave_found[j][m][k][i]);
+          end
+        end
       end
 
       // Move to the next expected header
-      if (block_hot[j]) begin
-        pointer = next_pointer;
-        mode = next_mode;
-        block_hot = next_block;
-        slot_hot = next_slot;
-        mode_hot = next_state;
+      next_block = block_hot & ~(8'd1 << j);
+      next_slot = slot_hot & {4{~block_hot[j]}};
+      next_mode = mode_hot & {3{~block_hot[j]}};
+      for (int m = 0; m < 3; m++) begin
+        for (int k = 0; k < 4; k++) begin
+          next_block = next_block | (leave_block[j][m][k] & {8{select[m][k]}});
+          next_slot = next_slot | (leave_slot[j][m][k] & {4{select[m][k]}});
+          next_mode = next_mode | (leave_mode[j][m][k] & {3{select[m][k]}});
+        end
       end
+      block_hot = next_block;
+      slot_hot = next_slot;
+      mode_hot = next_mode;
     end
   end
 
-  assign pointer_out = pointer;
-  assign mode_out = mode;
+  assign block_out = block_hot;
+  assign slot_out = slot_hot;
+  assign mode_out = mode_hot;
 
 endmodule

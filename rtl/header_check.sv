@@ -6,7 +6,9 @@ module header_check
   input  logic [31:0] header,
   output logic        exact,
   output logic        correctable,
-  output logic [15:0] length
+  output logic [15:0] received_length,
+  output logic [15:0] protected_length,
+  output logic        length_corrected
 );
 
   logic [15:0] pli;
@@ -36,8 +38,12 @@ module header_check
   assign exact = syndrome == '0;
   assign correctable = exact | chec_single | pli_single;
 
-  // Correct the PLI
-  assign length = pli_single ? pli_from_chec : pli;
+  // Pass on both PLIs
+  // Users place the next header from each and select late, because the single-bit test
+  // is the slow part.
+  assign received_length = pli;
+  assign protected_length = pli_from_chec;
+  assign length_corrected = pli_single;
 
   // Run the CRC register back over sixteen zero bits
   function automatic logic [15:0] crc16_inverse(input logic [15:0] remainder);
