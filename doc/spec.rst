@@ -550,6 +550,14 @@ to restart its end of the handshakes. That is under 23 ns, and 40 ns leaves
 margin for a level that lands just after a sampling edge. The same chain for
 a register reset seen by the core takes under 19 ns.
 
+The core reset net reaches every unit of the die, so the units far from
+``reset_sync`` register it once beside their own logic: the extractor, the
+RX FIFO, the client egress, the gearbox and the counters. These units enter
+and leave reset one core cycle after the rest. Their port flops take ``rst``
+itself, so the outputs of the table below are reached as early as elsewhere,
+and in the cycle in which such a unit still holds reset, the units that feed
+it are either in reset or have nothing to send.
+
 A reset of one domain resets only that domain's logic and restarts the
 handshakes between the domains. No port accepts a transfer while the logic
 behind it is in reset.

@@ -37,7 +37,7 @@ yosys rename -wire t:\$*dff* t:\$*DFF*
 # source file, because renaming gives the last stage the name of the signal that it drives.
 set synchronizers {}
 foreach module $synchronizer_modules {
-  foreach cell [split [string trim [tee -q -s result.string select -list t:\$*DFF* a:src=*/$module.sv:*]] "\n"] {
+  foreach cell [split [string trim [tee -q -s result.string select -list t:\$*DFF* a:src=*/$module.sv:* %i]] "\n"] {
     lappend synchronizers [join [lrange [split $cell /] 1 end] /]
   }
 }
