@@ -27,3 +27,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and functional mode holds scan_en low"
+
+# The register port is 32 bits wide, and no register holds bits above 15
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "PAYLOAD_TYPE, the widest register, has 16 bits, so the upper half of a write is ignored"
+
+# Crossings between reg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_load_toggle", "cfg_rx_enable", "cfg_tx_enable", "cnt_ack_toggle", "cnt_req_toggle", "irq_ack", "irq_flag", "rx_in_sync"]
+reason = "enables, interrupt flags and acknowledges cross as levels, and the load, request and acknowledge toggles as levels that change once per transfer, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_in_reset", "reg_in_reset"]
+modes = ["func"]
+reason = "each domain's reset reaches the other as a registered level through sync_2ff, and forces that side's handshake ends to 0"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_type_word"]
+to = ["payload_type"]
+reason = "the payload type is held on the register side and loaded in the core only when the synchronized load toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cnt_index"]
+to = ["u_stat_counters.read_index"]
+reason = "the counter index is held while a read is pending and taken when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cnt_snapshot"]
+to = ["reg_rdata"]
+reason = "the snapshot has no reset and is held until the next request, and the register side takes it when the synchronized acknowledge equals its request"
+
+# Asynchronous reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta_q", "u_core_reset.sync_q"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and releases through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.meta_q", "u_reg_reset.sync_q"]
+modes = ["func"]
+reason = "the register reset asserts asynchronously and releases through reset_sync"

@@ -25,9 +25,9 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 report_progress "repair_design"
 
-# Repair setup, then hold at both corners
+# Repair setup. Hold is repaired at the clock tree stage and again on the routed wires:
+# here each hold buffer re-estimates its routes, and 200 of 9,000 took seven minutes.
 repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 5 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
