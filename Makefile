@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn place clock_tree cts global_route route final views check-floorplan check-floorplan-selftest check-layout check-layout-selftest early signoff clean
+.PHONY: all synth floorplan pdn place clock_tree cts global_route route timing_eco final views check-floorplan check-floorplan-selftest check-layout check-layout-selftest early signoff clean
 
 all: place
 
@@ -60,8 +60,11 @@ global_route: cts
 route: global_route
 	$(call stage,route,global_route,flow/$(DESIGN)/route.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/route.tcl,$(BUILD_DIR)/route.odb)
 
-final: route
-	$(call stage,final,route,flow/$(DESIGN)/final.tcl flow/lib/layout_image.py $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/final.tcl,$(BUILD_DIR)/final.gds)
+timing_eco: route
+	$(call stage,timing_eco,route,flow/$(DESIGN)/timing_eco.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/timing_eco.tcl,$(BUILD_DIR)/timing_eco.odb)
+
+final: timing_eco
+	$(call stage,final,timing_eco,flow/$(DESIGN)/final.tcl flow/lib/layout_image.py $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/final.tcl,$(BUILD_DIR)/final.gds)
 
 # Hand-off views: LEF, Liberty and SPEF of each corner, netlist and SDC, each corner in a session of its own
 views: final

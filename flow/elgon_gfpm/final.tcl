@@ -5,7 +5,8 @@ source flow/lib/open.tcl
 source flow/lib/report.tcl
 set thread_count 8
 set ::clock_tree_built 1
-open_stage route
+# Start from the timing ECO, or from another stage named in FINAL_FROM (such as route)
+open_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "timing_eco"}]
 
 # Write the views that sign-off and the scan simulation read
 save_stage final
@@ -26,7 +27,20 @@ exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/final.def -rd in_
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "final: wrote $build_dir/final.gds"
 
-# Draw the routed layout
-exec klayout -zz -r flow/lib/layout_image.py -rd "lefs=$lefs" \
+# Draw the routed layout: the outline, the signal wiring on M2 to M4, and the pins
+exec klayout -zz -r flow/lib/layout_image.py -rd "lefs=$lefs" -rd "layers=OUTLINE M2 M3 M4 M4.PIN M5.PIN" \
   -rd def_file=$build_dir/final.def -rd png_file=$report_dir/final.png -rd width=1600
-report_stage final
+
+# Report timing on the extracted wires at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set slow [lindex [get_scenes SS] 0]
+set fast [lindex [get_scenes FF] 0]
+set file [open $report_dir/final.timing.rpt w]
+puts $file [format "worst setup slack at SS %.1f ps, TNS %.1f ps" [expr {[sta::worst_slack_scene $slow max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}]]
+puts $file [format "worst hold slack at FF %.1f ps, TNS %.1f ps" [expr {[sta::worst_slack_scene $fast min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e12}]]
+puts $file [format "utilization %.1f%% of the placeable area" [expr {[placeable_utilization] * 100}]]
+close $file
+puts [read [open $report_dir/final.timing.rpt]]
+tee -append -file $report_dir/final.timing.rpt -quiet { report_design_area }
+tee -append -file $report_dir/final.timing.rpt -quiet { report_checks -path_delay max -scenes SS -group_path_count 30 -endpoint_path_count 1 -format end }
+tee -append -file $report_dir/final.timing.rpt -quiet { report_checks -path_delay min -scenes FF -group_path_count 30 -endpoint_path_count 1 -format end }

@@ -7,8 +7,8 @@ set thread_count 8
 set ::clock_tree_built 1
 open_stage global_route
 
-# Route on M2 to M7 from the global routes
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+# Route on the layers that set_parasitics gives, M2 to M7, from the global routes
+detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 check_antennas -report_file $report_dir/antennas.rpt
 

@@ -15,11 +15,16 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Hide the wiring and the grid, so cells, macros, channels and pins stand out
+# Show the outline, blockages and pins, so cells, macros and channels stand out,
+# or the layers given in 'layers', for example the wiring of a routed design
+try:
+    shown = tuple(layers.split())
+except NameError:
+    shown = ("OUTLINE", "PLACEMENT_BLK", "M4.PIN", "M5.PIN")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    properties.visible = properties.source.split()[0] in ("OUTLINE", "PLACEMENT_BLK", "M4.PIN", "M5.PIN")
+    properties.visible = properties.source.split()[0] in shown
     view.set_layer_properties(layer, properties)
     layer.next()
 
