@@ -48,23 +48,28 @@ while {$offset > 110.0 && $delays < 24} {
   add_clock_buffer sram_clock_delay$delays BUFx2_ASAP7_75t_L [expr {$port_x + 1.0}] $root_y
   connect_pin $input_net sram_clock_delay$delays/A
   connect_pin sram_clock_delay${delays}_out sram_clock_root/A
+  set last sram_clock_delay$delays
   incr delays
   set offset [sram_offset]
   puts [format "clock: %d delay buffers, SRAM branch leads by %.1f ps" $delays $offset]
-}
 
-# Pick the last delay cell that lands nearest the middle of the window
-if {$delays > 0 && ($offset < 100.0 || $offset > 110.0)} {
-  set last [$block findInst sram_clock_delay[expr {$delays - 1}]]
-  set best {}
+  # Near the window, try the other delay cells in the last place, since one buffer
+  # moves the lead by more than the window is wide
+  if {$offset > 120.0} continue
+  set best [list BUFx2_ASAP7_75t_L $offset]
   foreach master $delay_masters {
-    replace_cell [$last getName] [lindex [get_lib_cells */$master] 0]
+    if {$master eq "BUFx2_ASAP7_75t_L"} continue
+    replace_cell $last [lindex [get_lib_cells */$master] 0]
     set trial [sram_offset]
     puts [format "clock: last delay %s, SRAM branch leads by %.1f ps" $master $trial]
-    if {$best eq {} || abs($trial - 105.0) < abs([lindex $best 1] - 105.0)} { set best [list $master $trial] }
+    if {abs($trial - 105.0) < abs([lindex $best 1] - 105.0)} { set best [list $master $trial] }
   }
-  replace_cell [$last getName] [lindex [get_lib_cells */[lindex $best 0]] 0]
-  set offset [lindex $best 1]
+  lassign $best master offset
+  replace_cell $last [lindex [get_lib_cells */$master] 0]
+  if {$offset > 110.0} {
+    replace_cell $last [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+    set offset [sram_offset]
+  }
 }
 detailed_placement
 puts [format "clock: SRAM branch leads its writing registers by %.1f ps at SS, %.1f ps at FF" $offset \
