@@ -58,7 +58,8 @@ testbench, and a run record is the record of a placed or routed run.
        almost the whole allowance for placed slack.
      - High
      - The budget is 115 ps per flop and 710 ps of logic and wire per stage.
-     - Placed run record 06: -124.0 ps, so still open
+     - Placed run record 07: -33.0 ps WNS and -0.38 ns TNS at SS, within
+       the 44 ps allowed
    * - R5
      - The payload type crosses bit by bit through separate synchronizers.
        While software writes it, or the register domain is reset, the core

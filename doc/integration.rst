@@ -54,8 +54,25 @@ The block's supply pins are its M9 straps. Signal routing uses M1 to M7, and
 M8 and M9 carry only the supplies. The static drop inside the block counts
 against the specification's 3% per rail, shared with the levels above.
 
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into
+``build/elgon_gfpm/views/``: the LEF abstract, the Verilog netlist and the SDC
+once, and a Liberty timing model and a SPEF for each corner (SS and FF). Each
+corner is written in an OpenROAD session of its own, because with several
+corners loaded the fast view takes the slow clock-to-output and hides hold
+misses at the top. The GDS is ``build/elgon_gfpm/final.gds``. The SRAM
+has no layout in the kit, so its cell in the GDS is empty and the SRAM timing
+rests on its typical-only Liberty view. Figures that depend on it are
+estimates.
+
+The Liberty model is written with the SDC's ``BUFx2_ASAP7_75t_L`` driver on
+every input, which adds that buffer's delay to each arc. A top that models its
+own drivers should read the arcs with that in mind.
+
 Status
 ------
 
-The block is placed, not routed. No GDS, LEF, Liberty, SPEF or final netlist
-is handed off yet.
+The block is not signed off. The runs table in ``runs/`` gives the state of
+the last routed run and the items still open.

@@ -811,6 +811,18 @@ to spare. The slew at each SRAM clock pin must stay within 60 ps at the
 typical corner. The SRAM timing rests on a typical-only model, so these
 figures are estimates.
 
+The tree is built in two parts. The register trees of both clocks come from
+OpenROAD's tree builder with the SRAM clock pins taken off: the 346 clock
+gates form the upper tree in clusters of 16, the registers the leaf trees in
+clusters of 30 within 60 um, with buffers from ``BUFx8`` to ``BUFx16f`` under
+a ``BUFx24`` root, and the builder balances gated and free branches with
+delay buffers. The SRAM branch is then built by script: a root buffer at the
+clock pin, one buffer over each FIFO's macros and one at the north end of each
+pin channel, which drives the two clock pins of its pair. A chain of delay
+buffers at the branch root is lengthened, and its last cell chosen, until the
+branch leads the mean arrival at the registers that write the SRAMs by 100 to
+110 ps at SS. Run 08 records the insertion delay and the lead that this gives.
+
 The power grid runs M1 and M2 rails under M5 and M6 straps, M7 straps, and an
 M8 and M9 mesh that carries nothing else. The block's supply pins are the M9
 straps. Each macro's M4 supply pins are strapped on M5 over the macro. The

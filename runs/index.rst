@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Times are at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV and 25 ps of setup uncertainty, before
-any clock tree, so the clocks are ideal. Cells count every placed instance,
-taps and repair buffers included, and areas are standard cells, macros
-aside. No run has reached routing yet, so overflow and DRC have no figure.
+corner (SS, 0.63 V, 100 C) with 5% OCV and 25 ps of setup uncertainty; up to
+run 07 they are placed figures with ideal clocks, and run 08 gives the worst
+figure after the clock tree, with hold at the fast corner (FF). Cells count
+every placed instance, taps and repair buffers included, and areas are
+standard cells, macros aside. Overflow is that of global routing.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +81,23 @@ aside. No run has reached routing yet, so overflow and DRC have no figure.
      - not run
      - 131,297
      - 19,135
+   * - `07 unit fixes placed <07_unit_fixes.rst>`_
+     - 6fc3f84
+     - placement
+     - -33.0
+     - -0.38
+     - not run
+     - not run
+     - not run
+     - 140,753
+     - 20,714
+   * - `08 first clock tree and routing <08_first_route.rst>`_
+     - a868605
+     - global route
+     - -70.3 (clock tree), -100.4 (global route)
+     - -0.38, -0.60
+     - -60.4 (clock tree), -127.6 (global route)
+     - 0
+     - not run
+     - 159,832
+     - 22,809

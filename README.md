@@ -12,27 +12,34 @@ interrupt.
 
 ![Placed layout: the macro row along the south edge in back-to-back pairs, the logic band above it](runs/place.png)
 
-The block is **not signed off**. It is placed, not yet routed, and its placed
-timing misses the plan by 80 ps.
+The block is **not signed off**. Its placed timing meets the plan, and the
+first clock tree and global route are done, but the clock tree's insertion
+delay is twice the plan's, hold at FF is not met, and no whole sign-off run
+has finished.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput, both directions | 288 Gb/s | 288.0 Gb/s | bench run workload, 70b2650 | met |
-| Bench on the RTL | every run passes | 8 of 8 runs pass | sign-off `bench`, 70b2650 | met |
-| Coverage of lines and branches | 90% | passes | sign-off `coverage`, 70b2650 | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | passes, 5 survivors listed | sign-off `mutants`, 70b2650 | met, survivors open |
-| Core clock at SS, placed, with scan, OCV and uncertainty | WNS better than -44 ps | -124.0 ps, TNS -33.0 ns | runs/06, 5aa24dd | open |
-| Cell count | about 50,000 (plan) | 121,521 synthesized, 131,297 placed | runs/05, runs/06 | over the plan, within the size bar |
-| Utilization of the placeable area | 48% at start | 48% at floorplan, 56.9% placed | runs/06 | met at start |
+| Throughput, both directions | 288 Gb/s | 288.0 Gb/s | bench run workload, 958df1e | met |
+| Bench on the RTL | every run passes | 8 of 8 runs pass (12 items) | sign-off `bench`, 958df1e | met |
+| Coverage of lines and branches | 90% | passes | sign-off `coverage`, 958df1e | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | passes, 3 survivors listed | sign-off `mutants`, 958df1e | met, survivors open |
+| Core clock at SS, placed, with scan, OCV and uncertainty | WNS better than -44 ps | -33.0 ps, TNS -0.38 ns | runs/07, 6fc3f84 | met |
+| Core clock at SS after the clock tree | slack not negative | -70.3 ps, TNS -0.38 ns | runs/08, a868605 | open |
+| Hold at FF | slack not negative | -60.4 ps after the clock tree | runs/08, a868605 | open |
+| Clock insertion delay at SS | under 300 ps | 444 to 705 ps | runs/08, a868605 | open |
+| SRAM clock lead at SS | 100 to 110 ps | 98.4 ps (46.7 ps at FF) | runs/08, a868605 | open, search widened in 6674b59 |
+| Global route | no overflow | no overflow, 1,454,395 um | runs/08, d8d5a43 | met |
+| Cell count | about 50,000 (plan) | 128,480 synthesized, 140,753 placed | runs/07 | over the plan, within the size bar |
+| Utilization of the placeable area | 48% at start | 48% at floorplan, 57.5% placed, 63.3% after hold repair | runs/07, runs/08 | met at start |
 | Outline | about 4.5:1, east-west | 462.0 x 106.1 um die (4.4:1) | runs/06 | met |
 | Pins | client west, framer east, the rest north, none south | as specified | CI floorplan check | met |
-| Scan | sixteen chains, one on `reg_clk` | 15 x 1,682 flops on `core_clk`, 107 on `reg_clk` | CI floorplan check, runs/05 | met, chains longer than the plan's 1,000 |
-| SLVT share | at most 28% | 0.3% | runs/06 | met |
-| Constraints, taps, port budgets, crossings | no failing item | SIGNOFF PARTIAL, nothing failing | `make early`, runs/05 | met before routing |
-| Static IR drop | 3% per rail | not run | | open |
-| Hold at FF, clock tree, routing, DRC, LVS | sign-off | not run | | open |
+| Scan | sixteen chains, one on `reg_clk` | 15 x 1,944 flops on `core_clk`, 99 on `reg_clk` | runs/07 | met, chains longer than the plan's 1,000 |
+| SLVT share | at most 28% | 0.7% after the clock tree | runs/08 | met |
+| Crossings and structure | every crossing listed | 9 of 9 and 7 of 7 items on the placed database | sign-off `crossings,structure`, d8d5a43 | met before routing |
+| Constraints, taps, port budgets | no failing item | SIGNOFF PARTIAL, nothing failing | `make early` in CI, a868605 | met before routing |
+| Detailed route, DRC, LVS, IR drop, power | sign-off | not finished | runs/08 | open |
 | Functional ECO | signed off like the base | not started | | open |
 
 ## Building and testing
@@ -49,10 +56,29 @@ The test command is:
 
 It lints the RTL, runs the model's own tests, checks that the committed bench
 data equal what the model writes, runs `signoff run signoff/elgon_gfpm.toml
---only lock,design,bench`, takes the flow through placement, holds the placed
-design to the floorplan and scan targets (and shows that check failing on
-each bad case in `tests/cases/`), and runs `signoff --early` on the placed
-database. It took 39 minutes on this machine from a clean clone.
+--only lock,design,bench,coverage,mutants`, runs the four-state reset
+simulation in Icarus (and shows it failing on its bad cases), takes the flow
+through placement, holds the placed design to the floorplan and scan targets
+(and shows that check failing on each bad case in `tests/cases/`), and runs
+`signoff --early` on the placed database. It took 41 minutes on this machine
+from a clean clone of a868605. Icarus Verilog is needed besides the tools
+above.
+
+`make signoff` rebuilds everything from a clean checkout to the GDS: the
+clock tree (`make clock_tree`, `cts`), global and detailed routing
+(`global_route`, `route`), the timing ECO on the routed database
+(`timing_eco`), the final database, netlist and GDS (`final`) and the hand-off
+views (`views`: LEF, Liberty and SPEF at SS and FF, netlist and SDC). It then
+runs the whole sign-off in both modes and the project's own checks:
+`check-layout` (utilization of the placeable area, SLVT share and the SRAM
+clock lead), `scan-shift` (a pattern flushed through all sixteen chains of the
+final netlist in Verilator) and `x-check` (no control output unknown after
+reset, in Icarus, on the synthesized netlist, because Icarus 13 cannot
+elaborate the RTL), each with a selftest that shows it failing on its bad
+cases. The port skew and the clock-pin slew at TT are judged by the sign-off
+command's `clocks` check, so the project has no script of its own for them.
+It takes hours; detailed routing alone runs over an hour and needs about
+45 GB of memory with eight threads.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place` (each stage is reused
 when the content of its inputs is unchanged), `lint`, `model-test`,
@@ -63,21 +89,21 @@ when the content of its inputs is unchanged), `lint`, `model-test`,
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `elgon_gfpm.sv` is the top |
-| `tb/` | the self-checking bench and the simulation models of the SRAM and the clock gate |
+| `tb/` | the self-checking bench, the scan shift and reset benches, and the simulation models of the SRAM and the clock gate |
 | `model/` | the Python reference model and the generator of the bench's RX cases |
-| `tests/cases/` | bench data written by `model/make_cases.py`, and bad inputs for the floorplan check |
+| `tests/cases/` | bench data written by `model/make_cases.py`, and bad inputs for the project's own checks |
 | `constraints/` | the SDC of each mode, `func` and `shift` |
 | `flow/` | the Tcl flow library and the block's stage scripts |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the floorplan, layout, scan shift and reset checks |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
 | `doc/` | the specification, the interface and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-The list with figures is in `signoff/pending`. The main ones: placed timing
-(the encapsulator's line packer, the delineation loop and the extractor's
-second compaction stage, each 60 to 80 ps beyond the plan), the cell count
-against the plan, five surviving mutants that need better tests, and
-everything after placement (clock tree, hold, routing, power and IR drop,
-DRC and LVS, the ECO and the hand-off views).
+The list with figures is in `signoff/pending`. The main ones: the clock
+tree's insertion delay (444 to 705 ps against 300), which also breaks the
+800 ps bound on the reset inputs and causes most hold misses at FF; the SRAM
+clock lead (98.4 ps against 100 to 110); the cell count against the plan;
+three surviving mutants; and everything that a whole sign-off run judges
+after detailed routing, with the functional ECO.
