@@ -124,6 +124,17 @@ def frame_cases(rng):
     # A jumbo frame
     line.frame(client(rng, 9000, 9000))
     line.idles(4)
+
+    # Regain on a short frame, with the next header in the same beat
+    # Every pair of offsets is taken. The second frame ends two beats on, so that the beat's
+    # exit names its header and differs for each pair.
+    for offset in range(20):
+        for size in range(1, 21 - offset):
+            line.idle(error_mask=two_bits(rng))
+            line.raw(bytes((offset - line.offset()) % gfp.BEAT_BYTES))
+            line.frame(client(rng, size, size))
+            line.frame(client(rng, 60, 90))
+            line.idles(2)
     return line
 
 

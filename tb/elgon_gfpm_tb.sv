@@ -872,6 +872,8 @@ module elgon_gfpm_tb;
         rx_put_idles(8);
         rx_filling = 1'b0;
       end else begin
+        // Count the zeros too, since the design takes them as line bytes and places beats by them
+        rx_line_pos++;
         return 8'h00;
       end
     end
@@ -905,9 +907,10 @@ module elgon_gfpm_tb;
         valid = 2'b10;
       end
 
-      // Send whole beats until the core is surely out of reset. The bytes it ignores are then a
-      // whole number of beats, and the bench knows each line byte's place in its beat.
-      if (valid == 2'b01 && !(core_rst_n && core_high_edges >= 8)) begin
+      // Send a whole beat in every cycle until the core is surely out of reset. The bytes it ignores
+      // are then a whole number of beats, and the bench knows each line byte's place in its beat.
+      // The beats held in the delineator's pipeline when the reset ends then always carry headers.
+      if (!(core_rst_n && core_high_edges >= 8)) begin
         valid = 2'b11;
       end
       if (valid == 2'b01 || valid == 2'b11) begin
@@ -1365,12 +1368,12 @@ module elgon_gfpm_tb;
   endtask
 
   // Compare the RX counters with the stream sent since the core reset
-  task automatic check_rx_counts(input int losses, input int idle_slack);
+  task automatic check_rx_counts(input int losses);
     counter_expect(CNT_RX_FRAMES, rx_delivered, rx_delivered);
     // A frame allowed to drop counts either as an overflow or, around a type change, as a discard
     counter_expect(CNT_RX_OVERFLOW, rx_skipped - rx_allowed_drops + rx_cut, rx_skipped + rx_cut);
     counter_expect(CNT_RX_DISCARDS, rx_discards_sent, rx_discards_sent + rx_allowed_drops);
-    counter_expect(CNT_RX_IDLES, rx_idles_sent - rx_hunt_starts - idle_slack, rx_idles_sent - rx_hunt_starts);
+    counter_expect(CNT_RX_IDLES, rx_idles_sent - rx_hunt_starts, rx_idles_sent - rx_hunt_starts);
     counter_expect(CNT_RX_CORRECTED, 0, 0);
     counter_expect(CNT_RX_UNCORRECTABLE, losses, losses);
     counter_expect(CNT_RX_SYNC_LOSSES, losses, losses);
@@ -1562,7 +1565,7 @@ module elgon_gfpm_tb;
     counter_expect(CNT_TX_ERRORED, 0, 0);
     counter_expect(CNT_TX_OVERFLOW, 0, 0);
     rx_flush(20000);
-    check_rx_counts(1, 0);
+    check_rx_counts(1);
     tx_rate = 9.0 * real'(tx_bytes) / real'(window);
     rx_rate = (rx_skipped + rx_cut == 0) ? 9.0 * real'(rx_bytes) / real'(window) : 0.0;
     note($sformatf("TX %0.1f Gb/s, RX %0.1f Gb/s", tx_rate, rx_rate));
@@ -1831,7 +1834,7 @@ module elgon_gfpm_tb;
     rx_put_idles(8);
     rx_put_frame(64, FRAME_GOOD);
     rx_flush(20000);
-    check_rx_counts(1, 0);
+    check_rx_counts(1);
     irq_status_expect(4'b1011);
   endtask
 
@@ -1900,7 +1903,7 @@ module elgon_gfpm_tb;
     check_tx_build_counts();
     rx_ready_mode = READY_ALWAYS;
     rx_flush(20000);
-    check_rx_counts(1, 0);
+    check_rx_counts(1);
   endtask
 
   // registers: reset values, masks, payload type rewrites, interrupts
@@ -2123,7 +2126,7 @@ module elgon_gfpm_tb;
     counter_expect(CNT_TX_ERRORED, tx_errored_frames, tx_errored_frames);
     counter_expect(CNT_TX_OVERFLOW, 1, 1);
     rx_flush(20000);
-    check_rx_counts(3, 0);
+    check_rx_counts(3);
   endtask
 
   // resets: each domain alone and both, at the minimum length, across transfers
@@ -2137,6 +2140,18 @@ module elgon_gfpm_tb;
   task automatic after_core_reset();
     rx_counts_clear();
     rx_mode = RX_QUIET;
+  endtask
+
+  // Check that line bytes sent during a core reset left no trace in the RX path
+  // The framer must have been quiet since the reset ended, so the delineator is still in HUNT
+  // and has accepted no header.
+  task automatic check_rx_after_reset();
+    logic [31:0] value;
+    reg_rd(ADDR_STATUS, value);
+    if (value !== 32'h0) begin
+      fail($sformatf("STATUS reads %08h after a core reset with no line bytes since, expected 00000000", value));
+    end
+    counter_expect(CNT_RX_IDLES, 0, 0);
   endtask
 
   task automatic quick_traffic(input int frames);
@@ -2208,6 +2223,8 @@ module elgon_gfpm_tb;
     join
     after_core_reset();
     tx_job(500, -1, 1'b0);
+    wait_core(60);
+    check_rx_after_reset();
     rx_start(60, 20, 64);
     counter_expect(CNT_TX_ERRORED, 0, 0);
     irq_status_expect(4'b0000);
@@ -2215,7 +2232,7 @@ module elgon_gfpm_tb;
     quick_traffic(20);
     check_tx_build_counts();
     rx_flush(10000);
-    check_rx_counts(1, 64);
+    check_rx_counts(1);
 
     note("register reset alone in mid-traffic");
 
