@@ -7,7 +7,9 @@ and were given only the requirements and the plan. They worked concrete cases
 through it step by step, recomputed its budgets, and reported only the faults
 they could show with a failing case. The plan was then fixed. Rows S1 to S5
 were found later in the same way, and their fixes are part of the
-specification. A bench run named in the table is a run of the top-level
+specification. Rows C1 to C6 come from the review of the changed plan: the
+clock tree as built, the retimed core reset, the longer delineator pipeline
+and the longer scan chains. Their fixes are not yet made. A bench run named in the table is a run of the top-level
 testbench, and a run record is the record of a placed or routed run.
 
 .. list-table::
@@ -191,3 +193,55 @@ nets it carries, the SRAM read budget, an M9-fed grid against 3% IR drop, a
 trunk insertion delay near 250 ps at SS, and chains of about 1,000 flops. The
 ECO's hold rule cannot deadlock, because an incomplete head frame means an
 empty queue and 12 words is far below 512.
+   * - C1
+     - The register tree's arrivals span 444 to 705 ps at SS (run 08). A path
+       launched at the latest leaf and captured at the earliest loses about
+       318 ps of setup, and the reverse needs about 125 ps more hold delay at
+       FF than a flop gives.
+     - High
+     - Rebuild the tree to the plan's 300 ps with gated and free leaves at
+       the same depth, and fail the clock stage when the spread or the
+       insertion target is missed.
+     - Open. Run 08's hold misses at FF and the reset-input bound show it.
+   * - C2
+     - The SRAM lead is set at SS against the mean of the writers. At FF the
+       measured 46.7 ps, less the 10% derate on the SRAM branch's own latency,
+       leaves -6.5 ps of hold at an SRAM pin for a writer at the mean and
+       -26.5 ps for one 20 ps early.
+     - High
+     - Set the lead at FF against the earliest writer, at least 65 ps there
+       (about 137 ps at SS); write setup at SS keeps about 255 ps.
+     - Open. The check script still holds the plan's window at SS.
+   * - C3
+     - A counter read across a core reset. The core's acknowledge toggle is
+       forced to 0 on the edge where ``core_in_reset`` rises, and the two
+       cross through separate synchronizers within 0.8 ns. A ``reg_clk`` edge
+       between their arrivals shows the acknowledge equal to a request of 0
+       one cycle before the reset is seen, and an old snapshot is returned.
+     - Medium
+     - Force the core's acknowledge from a copy of ``core_in_reset`` delayed
+       by 8 core cycles, and test a reset in each cycle of the handshake.
+     - Open. Zero-delay simulation cannot order the two synchronizers.
+   * - C4
+     - Chains stitched by location join flops on leaves up to 124 ps apart at
+       FF, so a shift hop from an early to a late leaf misses hold by about
+       125 ps.
+     - Medium
+     - Stitch within a leaf cluster first, and order crossings between
+       clusters from later to earlier clock or add a lockup latch.
+     - Open. Run 08's worst hold misses are such shift hops.
+   * - C5
+     - 29,259 scan flops in chains of 1,944 double the shift time, and the
+       flops alone take about as much area as the plan's whole cell estimate.
+     - Medium
+     - Restate the floorplan sizes from the synthesized area and the chain
+       length from the build.
+     - Open. Runs 07 and 08 give the figures.
+   * - C6
+     - The gearbox leaves reset one cycle after the encapsulator and the
+       framer request port. If it takes a beat while in reset, an idle beat
+       and its count can be lost.
+     - Low
+     - Hold the gearbox's take signal low while in reset, and state the
+       first cycle in which each port accepts a transfer.
+     - Open, not yet tested.

@@ -75,3 +75,22 @@ A first try repaired hold in this stage as well. Each hold buffer
 re-estimates the routes of its nets there, and 200 of 9,000 endpoints took
 seven minutes, so that run was stopped and hold is left to the clock tree
 stage and to the timing ECO on the routed database.
+
+Detailed route
+--------------
+
+``make route`` started from this database with eight threads and was still
+running when the session's runs were stopped, in its fourth pass. It took
+pin access and track assignment about 15 minutes and about 45 GB of memory,
+so a swap file was added to the machine during the run.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 62784.   (pass 0, 30 minutes)
+   [INFO DRT-0199]   Number of violations = 11571.   (pass 1)
+   [INFO DRT-0199]   Number of violations = 9326.    (pass 2)
+       Completing 40% with 7030 violations.          (pass 3)
+
+No routed database, GDS or whole sign-off run came of it, so routing, DRC,
+LVS, power, IR drop and the extracted timing have no figure yet. The timing
+ECO, final and view stages have not run.

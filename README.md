@@ -24,7 +24,7 @@ has finished.
 | Throughput, both directions | 288 Gb/s | 288.0 Gb/s | bench run workload, 958df1e | met |
 | Bench on the RTL | every run passes | 8 of 8 runs pass (12 items) | sign-off `bench`, 958df1e | met |
 | Coverage of lines and branches | 90% | passes | sign-off `coverage`, 958df1e | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | passes, 3 survivors listed | sign-off `mutants`, 958df1e | met, survivors open |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 96.7% and 95%, 2 survivors argued in `signoff/pending` | sign-off `mutants` on the bench of this commit | met |
 | Core clock at SS, placed, with scan, OCV and uncertainty | WNS better than -44 ps | -33.0 ps, TNS -0.38 ns | runs/07, 6fc3f84 | met |
 | Core clock at SS after the clock tree | slack not negative | -70.3 ps, TNS -0.38 ns | runs/08, a868605 | open |
 | Hold at FF | slack not negative | -60.4 ps after the clock tree | runs/08, a868605 | open |
@@ -39,7 +39,7 @@ has finished.
 | SLVT share | at most 28% | 0.7% after the clock tree | runs/08 | met |
 | Crossings and structure | every crossing listed | 9 of 9 and 7 of 7 items on the placed database | sign-off `crossings,structure`, d8d5a43 | met before routing |
 | Constraints, taps, port budgets | no failing item | SIGNOFF PARTIAL, nothing failing | `make early` in CI, a868605 | met before routing |
-| Detailed route, DRC, LVS, IR drop, power | sign-off | not finished | runs/08 | open |
+| Detailed route, DRC, LVS, IR drop, power | sign-off | routing stopped in pass 3 with 7,030 violations | runs/08 | open |
 | Functional ECO | signed off like the base | not started | | open |
 
 ## Building and testing
@@ -105,5 +105,6 @@ The list with figures is in `signoff/pending`. The main ones: the clock
 tree's insertion delay (444 to 705 ps against 300), which also breaks the
 800 ps bound on the reset inputs and causes most hold misses at FF; the SRAM
 clock lead (98.4 ps against 100 to 110); the cell count against the plan;
-three surviving mutants; and everything that a whole sign-off run judges
+the open rows C1 to C6 of the review of the changed plan in
+`doc/design_review.rst`; and everything that a whole sign-off run judges
 after detailed routing, with the functional ECO.
