@@ -988,6 +988,156 @@ frame that follows an 8-word frame at once, and checks the cycle and content
 of every word read. Against the base ``rx_fifo`` (``ECO_HOLD_RTL=rtl``) it
 fails, because the base reads a frame's first word once its second is stored.
 
+Gate in the netlist
+-------------------
+
+The netlists have no net named ``read_go``, so the gate point is found by
+function. ``scripts/eco_read_gate.py`` takes the 16 registers that the read
+enable depends on by their RTL names (``credits``, ``stored_words`` and
+``head_valid`` of ``u_rx_fifo``, and ``g_slice[0].valid_seen`` and
+``ready_seen`` of ``u_rx_egress``). It evaluates every net whose cone ends at
+those registers for all 65,536 of their states, and looks for the nets that
+equal ``read_go`` or its word rule, the term
+``head_valid ? (stored_words != 0) : (stored_words > 1)`` that ``read_go``
+ANDs with ``credit_ok``. A net of either kind, in either polarity, is gated
+when no other such net lies in its input cone.
+
+Synthesis uses the word rule by itself in the credit count as well as in
+``read_go``, so a gate on ``read_go`` alone would leave the credit count
+taking reads that did not happen. The word rule is therefore the gate point.
+``read_go`` and every other use follow from it, so ANDing ``start_ok`` into
+the word rule gives every use the patched read enable, which the proof below
+confirms. In the base netlist there is one gate point, the output of the word
+rule's last OR gate, with two loads. A first trial that gated the net of
+``read_go`` failed the proof on the three ``credits`` registers alone.
+
+``start_ok`` is built from the inverted outputs of the registers, and the
+gate takes over the gate point's loads. The patch adds 7 cells and no flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Cell
+     - Type
+     - Function
+   * - ``eco_read_hold_clear0`` to ``clear3``
+     - AND5x1, AND4x1
+     - High while ``frame_word``, ``head_valid`` and ``stored_words[9:4]``
+       are all 0, in four groups
+   * - ``eco_read_hold_clear``
+     - AND4x1
+     - The four groups together
+   * - ``eco_read_hold_start_ok``
+     - OAI21x1
+     - ``start_ok``, low while ``clear`` is high and ``stored_words[3:2]``
+       is not 3
+   * - ``eco_read_hold_gate0``
+     - AND2x2
+     - The word rule ANDed with ``start_ok``, driving the word rule's loads
+
+A gate point of inverted polarity would take an OR2 with the complement of
+``start_ok`` (OA21x2) instead. The planner stops with a FAIL line if it finds
+no gate point.
+
+Proof
+-----
+
+``make eco-proof`` synthesizes the patched copy of the RTL with the base flow
+in ``build/elgon_gfpm_eco`` (``make eco-synth``), patches the base
+synthesized netlist with the same planner, and proves the two netlists equal
+with ``scripts/eco_equiv.py``. The proof cuts both netlists at every
+register, clock gate and macro, and compares every next state, every macro
+and clock gate input and every output, from paired register states.
+
+Registers are paired by name first. Synthesis names some bits of merged
+arrays differently in each run, at times with one name for different bits,
+so a pair by name stands only while both next states agree under random
+inputs. The registers left over are paired by equal next states. A compared
+pin whose cone has the same structure in both netlists needs no proof, and
+the rest are proved in ABC (``&cec``) on a miter of their cones alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Result
+   * - Registers, clock gates and macros paired
+     - 29,361 of 29,361
+   * - Paired under another name (``group_fill`` and ``group_shift`` of
+       ``u_rx_extract``)
+     - 120
+   * - Compared pins
+     - 60,534
+   * - Identical cones
+     - 52,103
+   * - Proved equal by ABC
+     - 8,431, none undecided
+
+``make eco-proof-selftest`` builds ``start_ok`` from ``stored_words[1]`` in
+place of ``stored_words[2]`` (``tests/cases/eco_gate_short_hold.py``), and
+the proof must fail on it. It fails on 119 compared pins, all behind the RX
+read enable: the macro controls, the read pointer, the word and credit counts
+and the banks' holding register.
+
+Layout
+------
+
+``make eco-layout`` brings the base revision's final database up to date and
+runs ``flow/elgon_gfpm/eco.tcl`` as the stage ``eco`` of
+``build/elgon_gfpm_eco``. The stage is reused while its scripts and the base's
+final stamp are unchanged. The script works on ``final.odb`` of the base in
+this order:
+
+#. It writes the database's own netlist and runs the planner on it, so the
+   gate point is found again after the repairs of the base flow.
+#. It aims each new cell at the middle of the cells on its nets, which are
+   the RX read registers beside the west RX macros, and takes out the fillers
+   within 2 um across and 0.5 um up or down of each aim.
+#. It moves the gate point's driver onto a new net and adds the cells, with
+   the global router in incremental mode.
+#. It legalizes the new cells with every other cell locked, releases the
+   others, and puts back each filler that no new cell covers, under its own
+   name and in its own place.
+#. It counts the cells added or moved and stops above 300.
+#. It takes the wires off every net of a new cell, ends the incremental
+   global route and runs the detailed router. If the router stops on a pin
+   without access (DRT-1231), also on a net that the ECO did not change, that
+   net's wires are taken off too and the route is run again, three times at
+   most.
+#. It checks antennas, fills the rows again (``ECO_FILLER_*``), ties the
+   supplies and writes ``eco.odb``, ``eco.v``, ``eco.def``, ``eco.sdc`` and
+   ``eco.gds``, a picture (``reports/eco.png``) and the timing through the
+   new cells on extracted wires (``reports/eco.timing.rpt``).
+
+Macros, pins and the clock tree are not touched. With ``ECO_UNTIL=global_route``
+the script stops after the global route and saves ``eco_global_route.odb``,
+so that you can check the placement without the detailed route, which takes
+its first passes over the whole block.
+
+Sign-off of the ECO revision
+----------------------------
+
+``make eco-signoff`` runs ``signoff`` on ``signoff/elgon_gfpm_eco.toml`` into
+``build/signoff/eco``. The configuration includes the same limits as the base
+and takes its modes, macro model, scan ports, allowed items and crossings. Its
+design description, ``eco/design.json``, names the patched copies of the RTL
+and the testbench and adds the bench run ``eco_hold``. The equivalence check
+compares the ECO's routed netlist with its own synthesized netlist.
+
+The ``[frozen]`` table compares the ECO's layout with the base's
+``final.odb``. Ports, pin shapes and order, the outline, the clock tree, the
+placement and the cell layers must be unchanged, and so must M8, M9 and V8.
+Only the ECO's own cells and the fillers that it takes out or puts in are
+excepted. A goal holds the cells added and moved to 300.
+
+The planner and the proof have been run on the synthesized netlists. The
+script has run through the global route on a small routed database cut from
+the base netlist (842 cells), and to the GDS with the detailed router left
+out. It has not yet run on the base revision's final database, and the ECO
+revision has not yet been through sign-off.
+
 
 Reference model and testbench
 =============================
