@@ -5,6 +5,7 @@ import argparse
 import gzip
 import importlib.util
 import json
+import os
 import re
 import sys
 
@@ -398,8 +399,6 @@ def find_read_points(design):
 
 # Plan the new cells: start_ok from the inverted register states, then one gate a point
 def plan_patch(design, points):
-    inverted_states = []
-    extra = []
     cells = []
     nets = []
 
@@ -544,6 +543,10 @@ def main():
     parser.add_argument("--case", help="edit script that spoils the planned patch")
     args = parser.parse_args()
 
+    for path in (args.json, args.tcl, args.patched):
+        if path:
+            os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+
     log(f"reading {len(args.liberty)} Liberty files")
     cells = read_liberty(args.liberty)
     log(f"reading {args.netlist}")
@@ -566,7 +569,7 @@ def main():
         write_tcl(patch, args.tcl)
     if args.patched:
         write_patched(args.netlist, netlist, patch, args.patched)
-    print("PASS eco_read_gate: read enable found and patch planned")
+    log("done")
 
 
 if __name__ == "__main__":
