@@ -1128,7 +1128,7 @@ compares the ECO's routed netlist with its own synthesized netlist.
 
 The ``[frozen]`` table compares the ECO's layout with the base's
 ``final.odb``. Ports, pin shapes and order, the outline, the clock tree, the
-placement and the cell layers must be unchanged, and so must M8, M9 and V8.
+placement and the cell layers must be unchanged, and so must the supply mesh above the signal layers (V7 to M9).
 Only the ECO's own cells and the fillers that it takes out or puts in are
 excepted. A goal holds the cells added and moved to 300.
 

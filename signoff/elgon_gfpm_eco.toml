@@ -83,7 +83,7 @@ reason = "the register reset asserts asynchronously and releases through reset_s
 [frozen]
 start = "build/elgon_gfpm/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M8", "M9", "V8"]
+layers = ["V7", "M8", "V8", "M9"]
 except = [
   "eco_read_hold_*",   # the read hold's start_ok and its gate on the read enable
   "ECO_FILLER_*",      # fillers put back around the new cells
