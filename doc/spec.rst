@@ -1128,9 +1128,10 @@ compares the ECO's routed netlist with its own synthesized netlist.
 
 The ``[frozen]`` table compares the ECO's layout with the base's
 ``final.odb``. Ports, pin shapes and order, the outline, the clock tree, the
-placement and the cell layers must be unchanged, and so must the supply mesh above the signal layers (V7 to M9).
-Only the ECO's own cells and the fillers that it takes out or puts in are
-excepted. A goal holds the cells added and moved to 300.
+placement and the cell layers must be unchanged, and so must the supply mesh
+above the signal layers (V7 to M9). Only the ECO's own cells and the fillers
+that it takes out or puts in are excepted. A goal holds the cells added and
+moved to 300.
 
 The planner and the proof have been run on the synthesized netlists. The
 script has run through the global route on a small routed database cut from
