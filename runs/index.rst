@@ -131,3 +131,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - 194 (router, after iteration 3)
      - 161,460
      - 22,623
+   * - `ECO read gate and its proof <eco_read_gate.rst>`_
+     - 55626ed
+     - netlist proof of the functional ECO, no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 134,059 (7 added)
+     - n/a
