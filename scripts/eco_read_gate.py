@@ -513,10 +513,19 @@ def write_patched(path, netlist, patch, out_path):
     log(f"wrote {out_path}")
 
 
-# Write the patch as Tcl lists for the layout script
-def write_tcl(patch, out_path):
+# Database name of a net or instance. OpenROAD keeps the brackets of an escaped Verilog
+# name escaped, and writes them plain in its netlist; a bit of a declared bus stays plain.
+def database_name(netlist, name):
+    match = re.match(r"^(.*)\[(\d+)\]$", name)
+    if match and match.group(1) in netlist.buses:
+        return name
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+# Write the patch as Tcl lists for the layout script, with database names
+def write_tcl(netlist, patch, out_path):
     def quote(text):
-        return "{" + text + "}"
+        return "{" + database_name(netlist, text) + "}"
 
     with open(out_path, "w") as file:
         file.write("# Written by scripts/eco_read_gate.py\n")
@@ -566,7 +575,7 @@ def main():
         with open(args.json, "w") as file:
             json.dump(patch, file, indent=1)
     if args.tcl:
-        write_tcl(patch, args.tcl)
+        write_tcl(netlist, patch, args.tcl)
     if args.patched:
         write_patched(args.netlist, netlist, patch, args.patched)
     log("done")

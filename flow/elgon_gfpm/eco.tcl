@@ -183,19 +183,23 @@ if {[info exists ::env(ECO_UNTIL)] && $::env(ECO_UNTIL) eq "global_route"} {
 }
 
 # Route the changed nets. The router can stop on a pin that it finds no access to (DRT-1231),
-# also on a net that was not changed: take that net's wires off too and route again.
+# also on a net that was not changed: take that net's wires off too and route again. The
+# error carries only its code, so the pin is read from the attempt's own log.
 set attempt 1
-while {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1} message]} {
-  puts "eco: detailed route attempt $attempt stopped: $message"
-  if {$attempt >= 3 || ![regexp {No access point for (\S+)/([^/\s]+)} $message -> instance pin]} {
-    error "eco: detailed route failed: $message"
+while {[catch {tee -file $report_dir/eco_route_$attempt.log [list detailed_route -output_drc $report_dir/eco_drc.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1]} message]} {
+  set file [open $report_dir/eco_route_$attempt.log]
+  set text [read $file]
+  close $file
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> instance pin]} {
+    error "eco: detailed route attempt $attempt failed: $message"
   }
   set inst [$block findInst $instance]
   set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
   if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getWire] eq "NULL"} {
-    error "eco: detailed route failed on $instance/$pin, which has no routed net to clear"
+    error "eco: detailed route stopped on $instance/$pin, which has no routed net to clear"
   }
-  puts "eco: taking the wires off [[$term getNet] getName] and routing again"
+  puts "eco: detailed route attempt $attempt stopped on $instance/$pin, taking the wires off [[$term getNet] getName]"
   odb::dbWire_destroy [[$term getNet] getWire]
   incr attempt
 }
