@@ -1133,11 +1133,13 @@ above the signal layers (V7 to M9). Only the ECO's own cells and the fillers
 that it takes out or puts in are excepted. A goal holds the cells added and
 moved to 300.
 
-The planner and the proof have been run on the synthesized netlists. The
-script has run through the global route on a small routed database cut from
-the base netlist (842 cells), and to the GDS with the detailed router left
-out. It has not yet run on the base revision's final database, and the ECO
-revision has not yet been through sign-off.
+The planner and the proof have been run on the synthesized netlists, and the
+sign-off's ``design`` and ``bench`` checks pass on the ECO configuration, the
+run ``eco_hold`` included (``signoff run signoff/elgon_gfpm_eco.toml --only
+design,bench``). The script has run through the global route on a small
+routed database cut from the base netlist (842 cells), and to the GDS with
+the detailed router left out. It has not yet run on the base revision's final
+database, and the rest of the ECO revision's sign-off has not run.
 
 
 Reference model and testbench
