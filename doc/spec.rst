@@ -1004,7 +1004,7 @@ when no other such net lies in its input cone.
 
 Synthesis uses the word rule by itself in the credit count as well as in
 ``read_go``, so a gate on ``read_go`` alone would leave the credit count
-taking reads that did not happen. The word rule is therefore the gate point.
+spending a credit on a held read. The word rule is therefore the gate point.
 ``read_go`` and every other use follow from it, so ANDing ``start_ok`` into
 the word rule gives every use the patched read enable, which the proof below
 confirms. In the base netlist there is one gate point, the output of the word
