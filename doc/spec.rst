@@ -1136,10 +1136,15 @@ moved to 300.
 The planner and the proof have been run on the synthesized netlists, and the
 sign-off's ``design`` and ``bench`` checks pass on the ECO configuration, the
 run ``eco_hold`` included (``signoff run signoff/elgon_gfpm_eco.toml --only
-design,bench``). The script has run through the global route on a small
-routed database cut from the base netlist (842 cells), and to the GDS with
-the detailed router left out. It has not yet run on the base revision's final
-database, and the rest of the ECO revision's sign-off has not run.
+design,bench``). The script has run through the global route on the base
+revision's final database (``ECO_UNTIL=global_route``, 2 min 37 s with 4
+threads, 4.4 GB). It found the same gate point there, placed the 7 cells
+within 0.92 um of their aims with no other cell moved, put back 426 of the
+455 fillers that it took out, and left global guides on all 28 changed nets.
+The detailed route, the fill, the GDS and the rest of the ECO revision's
+sign-off have not run on it. On a small routed database cut from the base
+netlist (842 cells) the script has also run to the GDS with the detailed
+router left out.
 
 
 Reference model and testbench

@@ -62,5 +62,18 @@ rule's last OR gate alone, and the read enable follows from it.
 
 The planner finds the same gate point on the base flow's placed netlist
 (read from ``place.def``, with scan flops and repair buffers), where 9 nets
-carry the read enable after buffering. It has not yet run on a routed
-database.
+carry the read enable after buffering, and on the final database of 1daddf4
+(11 nets), where ``eco.tcl`` ran through the global route.
+
+.. code-block:: text
+
+   eco_read_gate: 157800 instances, 158653 driven nets
+   eco_read_gate: gate point _093317_ (word_rule, true) driven by _120691_/Y, 2 loads
+   eco: took out 455 fillers around the targets
+   eco: eco_read_hold_clear0 AND5x1_ASAP7_75t_L at (63.02, 39.96) um, 0.92 um from its target
+   eco: put back 426 of 455 fillers
+   eco: 7 cells added, 0 moved
+   eco: 28 nets to route again
+
+The new cells stand between 37 and 64 um from the west edge, beside the RX
+read registers. The detailed route of the ECO has not run.

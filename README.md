@@ -44,7 +44,7 @@ above the plan's, and hold at FF is not met.
 | Netlist against the RTL | every item passes | rtl 4 of 6: 4,025 RTL registers unpaired by name; grid 6 of 7 (late buffers' supply pins, tied at the route stage) | runs/10 | open |
 | Constraints, taps, port budgets | no failing item | SIGNOFF PARTIAL, nothing failing (sdc 23/23, constrained 19/19, exceptions 3/3, placement 2/2) | `make early` on runs/10's placement, 1a70505 | met before routing |
 | Detailed route, DRC, LVS, IR drop, power | sign-off | router: 51,647 violations after its first iteration, 194 after its fourth; the wires were not saved (fill stopped the stage) | runs/11 | open |
-| Functional ECO | signed off like the base | RTL and bench patches in `eco/`; 7 cells gate the RX word rule, proved equal to the patched RTL's netlist; the layout script has run only on a small test database | `make eco-hold`, bench run eco_hold, `make eco-proof` | open |
+| Functional ECO | signed off like the base | RTL and bench patches in `eco/`; 7 cells gate the RX word rule, proved equal to the patched RTL's netlist; the layout script has run through global route on the base's final database, not yet through detailed route | `make eco-hold`, bench run eco_hold, `make eco-proof` | open |
 
 ## Building and testing
 
