@@ -407,8 +407,9 @@ def plan_patch(design, points):
         cells.append({"name": name, "master": master + CELL_SUFFIX, "pins": connections})
         return name
 
+    # Nets take a suffix of their own, because Yosys refuses a cell and a net of one name
     def add_net(kind):
-        name = f"{CELL_PREFIX}{kind}"
+        name = f"{CELL_PREFIX}{kind}_net"
         nets.append(name)
         return name
 
