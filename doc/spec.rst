@@ -1141,8 +1141,11 @@ revision's final database (``ECO_UNTIL=global_route``, 2 min 37 s with 4
 threads, 4.4 GB). It found the same gate point there, placed the 7 cells
 within 0.92 um of their aims with no other cell moved, put back 426 of the
 455 fillers that it took out, and left global guides on all 28 changed nets.
-The detailed route, the fill, the GDS and the rest of the ECO revision's
-sign-off have not run on it. On a small routed database cut from the base
+The sign-off ``frozen`` check on that global-routed database passed 11 of
+its 12 items (7 cells added, none moved or removed, the supply mesh and the
+clock tree unchanged). The twelfth failed only because no filler had been put
+in yet to match ``ECO_FILLER_*``. The detailed route, the fill, the GDS and
+the rest of the ECO revision's sign-off have not run on it. On a small routed database cut from the base
 netlist (842 cells) the script has also run to the GDS with the detailed
 router left out.
 

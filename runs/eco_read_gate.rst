@@ -77,3 +77,19 @@ carry the read enable after buffering, and on the final database of 1daddf4
 
 The new cells stand between 37 and 64 um from the west edge, beside the RX
 read registers. The detailed route of the ECO has not run.
+
+A trial of the sign-off ``frozen`` check on that global-routed database, with
+the ECO configuration's ``[frozen]`` table, first stopped in Yosys on a cell
+and a net that the planner had given one name (``eco_read_hold_clear``). With
+the nets renamed (``_net``) it passed 11 of 12 items.
+
+.. code-block:: text
+
+   FAIL  frozen       11 of 12 items passed, 427 s
+           fail listed: 1 frozen.except names that match no change: ECO_FILLER_*
+           note: base_layers: frozen.except allows 36 changes
+
+Its figures were 7 cells added, 0 removed, resized or moved, and 21 nets
+rerouted. The one failure is expected before the fill, which puts in the
+``ECO_FILLER_*`` cells. The proof was run again with the renamed nets and
+still passes.
