@@ -1006,10 +1006,10 @@ Synthesis uses the word rule by itself in the credit count as well as in
 ``read_go``, so a gate on ``read_go`` alone would leave the credit count
 spending a credit on a held read. The word rule is therefore the gate point.
 ``read_go`` and every other use follow from it, so ANDing ``start_ok`` into
-the word rule gives every use the patched read enable, which the proof below
-confirms. In the base netlist there is one gate point, the output of the word
-rule's last OR gate, with two loads. A first trial that gated the net of
-``read_go`` failed the proof on the three ``credits`` registers alone.
+the word rule gives every use the patched read enable. In the base netlist there is one gate point, the output of the word
+rule's last OR gate, with two loads. In a first trial that gated the net of
+``read_go``, a trial equivalence run found the three ``credits`` registers
+alone different.
 
 ``start_ok`` is built from the inverted outputs of the registers, and the
 gate takes over the gate point's loads. The patch adds 7 cells and no flop.
@@ -1043,43 +1043,12 @@ no gate point.
 Proof
 -----
 
-``make eco-proof`` synthesizes the patched copy of the RTL with the base flow
-in ``build/elgon_gfpm_eco`` (``make eco-synth``), patches the base
-synthesized netlist with the same planner, and proves the two netlists equal
-with ``scripts/eco_equiv.py``. The proof cuts both netlists at every
-register, clock gate and macro, and compares every next state, every macro
-and clock gate input and every output, from paired register states.
-
-Registers are paired by name first. Synthesis names some bits of merged
-arrays differently in each run, at times with one name for different bits,
-so a pair by name stands only while both next states agree under random
-inputs. The registers left over are paired by equal next states. A compared
-pin whose cone has the same structure in both netlists needs no proof, and
-the rest are proved in ABC (``&cec``) on a miter of their cones alone.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Item
-     - Result
-   * - Registers, clock gates and macros paired
-     - 29,361 of 29,361
-   * - Paired under another name (``group_fill`` and ``group_shift`` of
-       ``u_rx_extract``)
-     - 120
-   * - Compared pins
-     - 60,534
-   * - Identical cones
-     - 52,103
-   * - Proved equal by ABC
-     - 8,431, none undecided
-
-``make eco-proof-selftest`` builds ``start_ok`` from ``stored_words[1]`` in
-place of ``stored_words[2]`` (``tests/cases/eco_gate_short_hold.py``), and
-the proof must fail on it. It fails on 119 compared pins, all behind the RX
-read enable: the macro controls, the read pointer, the word and credit counts
-and the banks' holding register.
+The ECO revision is proved equal to the patched RTL by the sign-off's
+``equiv`` and ``rtl`` checks in the ECO's own configuration (``make
+eco-signoff``). ``equiv`` compares the ECO's routed netlist with the patched
+copy's own synthesized netlist, which ``make eco-synth`` builds with the base
+flow in ``build/elgon_gfpm_eco``, and ``rtl`` compares it with the patched
+RTL. Neither has run yet on a routed ECO database.
 
 Layout
 ------
@@ -1133,7 +1102,7 @@ above the signal layers (V7 to M9). Only the ECO's own cells and the fillers
 that it takes out or puts in are excepted. A goal holds the cells added and
 moved to 300.
 
-The planner and the proof have been run on the synthesized netlists, and the
+The planner has been run on the synthesized netlists, and the
 sign-off's ``design`` and ``bench`` checks pass on the ECO configuration, the
 run ``eco_hold`` included (``signoff run signoff/elgon_gfpm_eco.toml --only
 design,bench``). The script has run through the global route on the base

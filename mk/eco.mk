@@ -43,29 +43,15 @@ eco-hold: eco-rtl
 	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 --top-module rx_fifo_hold_tb --Mdir $(ECO_DIR)/hold_sim -o rx_fifo_hold_tb $(ECO_HOLD_FILES) $(ECO_DIR)/tb/models/*.sv eco/rx_fifo_hold_tb.sv > $(ECO_DIR)/hold_sim.log 2>&1 || { tail -20 $(ECO_DIR)/hold_sim.log; exit 1; }
 	$(ECO_DIR)/hold_sim/rx_fifo_hold_tb
 
-# ECO revision's own build: synthesis of the patched RTL, the proof, and the layout on the base database
+# ECO revision's own build: synthesis of the patched RTL and the layout on the base database
 ECO_BUILD_DIR := build/$(DESIGN)_eco
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
-ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-ECO_PYTHON := /usr/bin/python3
 
-.PHONY: eco-synth eco-proof eco-proof-selftest eco-layout eco-stage eco-signoff
+.PHONY: eco-synth eco-layout eco-stage eco-signoff
 
-# Synthesize the patched copy with the base flow, so that equivalence compares like with like
+# Synthesize the patched copy with the base flow, for the sign-off's equivalence check
 eco-synth: eco-rtl
 	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_BUILD_DIR) RTL_FILES="$(ECO_RTL_FILES)"
-
-# Patch the base netlist as the layout script does, and prove it equal to the ECO's netlist
-eco-proof: eco-synth synth
-	$(ECO_PYTHON) scripts/eco_read_gate.py --netlist $(BUILD_DIR)/synth.v --liberty $(ECO_LIBERTY) \
-	  --json $(ECO_BUILD_DIR)/proof/patch.json --patched $(ECO_BUILD_DIR)/proof/synth_patched.v
-	$(ECO_PYTHON) scripts/eco_equiv.py --gold $(ECO_BUILD_DIR)/synth.v --gate $(ECO_BUILD_DIR)/proof/synth_patched.v \
-	  --liberty $(ECO_LIBERTY) --out $(ECO_BUILD_DIR)/proof
-
-# Show that the proof fails on a start_ok built from the wrong stored_words bit
-eco-proof-selftest: eco-synth synth
-	$(call bad_case,$@,tests/cases/eco_gate_short_hold.py,eco_gate_short_hold,( $(ECO_PYTHON) scripts/eco_read_gate.py --netlist $(BUILD_DIR)/synth.v --liberty $(ECO_LIBERTY) --case tests/cases/eco_gate_short_hold.py --patched $(SELFTEST_DIR)/eco_gate_short_hold.v && $(ECO_PYTHON) scripts/eco_equiv.py --gold $(ECO_BUILD_DIR)/synth.v --gate $(SELFTEST_DIR)/eco_gate_short_hold.v --liberty $(ECO_LIBERTY) --out $(SELFTEST_DIR)/eco_gate_short_hold ),FAIL eco_equiv: the netlists differ)
-	@echo "PASS $@: every bad case failed"
 
 # Apply the ECO to the base revision's final database, in the ECO's build folder
 eco-layout: final

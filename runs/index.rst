@@ -131,9 +131,9 @@ standard cells, macros aside. Overflow is that of global routing.
      - 194 (router, after iteration 3)
      - 161,460
      - 22,623
-   * - `ECO read gate and its proof <eco_read_gate.rst>`_
+   * - `13 ECO read gate <13_eco_read_gate.rst>`_
      - 55626ed
-     - netlist proof of the functional ECO, no layout
+     - ECO netlist, and layout through global route
      - n/a
      - n/a
      - n/a

@@ -1,9 +1,13 @@
-ECO read gate and its proof
-===========================
+13 ECO read gate
+================
 
-The first netlist run of the functional ECO (``make eco-proof``) on the
-synthesized base netlist of 4f6acd5 and the patched RTL's netlist. Two
-trials decided where the gate goes and how registers are paired.
+The first netlist runs of the functional ECO, on the synthesized base netlist
+of 4f6acd5 and the patched RTL's netlist (``make eco-synth``). Two trials
+decided where the gate goes. Each was checked with a trial equivalence
+script that cut both netlists at every register, clock gate and macro and
+proved the differing cones in ABC. That script is not kept in the
+repository, because the ECO revision's proof is the sign-off's ``equiv``
+check in the ECO's own configuration, which has not run yet.
 
 The first trial gated the only net that equals the read enable. The planner
 found it inverted, with 8 loads, and two buffered copies behind it.
@@ -13,7 +17,7 @@ found it inverted, with 8 loads, and two buffered copies behind it.
    eco_read_gate: gate point _093318_ (inverted) driven by _120692_/Y, 8 loads
    eco_read_gate: 3 nets carry the read enable, 1 of them to gate
 
-The proof could not pair 594 register, clock gate and macro pins by name at
+The trial script could not pair 594 register, clock gate and macro pins by name at
 first. Synthesis had split the extractor's ``group_fill`` and ``group_shift``
 arrays into bits under other names in the second run, and some names stand
 for different bits in the two netlists. Pairs by name are now kept only while
@@ -91,5 +95,5 @@ the nets renamed (``_net``) it passed 11 of 12 items.
 
 Its figures were 7 cells added, 0 removed, resized or moved, and 21 nets
 rerouted. The one failure is expected before the fill, which puts in the
-``ECO_FILLER_*`` cells. The proof was run again with the renamed nets and
-still passes.
+``ECO_FILLER_*`` cells. The trial equivalence script was run again with the renamed nets and
+found the netlists equal.

@@ -44,7 +44,7 @@ above the plan's, and hold at FF is not met.
 | Netlist against the RTL | every item passes | rtl 4 of 6: 4,025 RTL registers unpaired by name; grid 6 of 7 (late buffers' supply pins, tied at the route stage) | runs/10 | open |
 | Constraints, taps, port budgets | no failing item | SIGNOFF PARTIAL, nothing failing (sdc 23/23, constrained 19/19, exceptions 3/3, placement 2/2) | `make early` on runs/10's placement, 1a70505 | met before routing |
 | Detailed route, DRC, LVS, IR drop, power | sign-off | router: 51,647 violations after its first iteration, 194 after its fourth; the wires were not saved (fill stopped the stage) | runs/11 | open |
-| Functional ECO | signed off like the base | RTL and bench patches in `eco/`; 7 cells gate the RX word rule, proved equal to the patched RTL's netlist; the layout script has run through global route on the base's final database, not yet through detailed route | `make eco-hold`, bench run eco_hold, `make eco-proof` | open |
+| Functional ECO | signed off like the base | RTL and bench patches in `eco/`; 7 cells gate the RX word rule; the layout script has run through global route on the base's final database, not yet through detailed route | `make eco-hold`, bench run eco_hold, runs/13 | open |
 
 ## Building and testing
 
@@ -95,10 +95,8 @@ The functional ECO's RTL and bench changes are patches in `eco/`, so that the
 base sources stay frozen. `make eco-rtl` copies `rtl/` and `tb/` into the
 build folder, applies the patches and lints the patched RTL. `make eco-hold`
 runs the patched RX FIFO alone against the hold rule (with
-`ECO_HOLD_RTL=rtl` it runs the base FIFO, and must fail). `make eco-proof`
-synthesizes the patched copy in `build/elgon_gfpm_eco`, adds the ECO's cells
-to the base netlist and proves the two equal (`make eco-proof-selftest` shows
-the proof failing on a wrong `start_ok`). `make eco-layout` applies the ECO to
+`ECO_HOLD_RTL=rtl` it runs the base FIFO, and must fail). `make eco-synth`
+synthesizes the patched copy in `build/elgon_gfpm_eco`. `make eco-layout` applies the ECO to
 the base's final database with `flow/elgon_gfpm/eco.tcl`, and `make
 eco-signoff` runs the sign-off on `signoff/elgon_gfpm_eco.toml`.
 
@@ -112,7 +110,7 @@ eco-signoff` runs the sign-off on `signoff/elgon_gfpm_eco.toml`.
 | `tests/cases/` | bench data written by `model/make_cases.py`, and bad inputs for the project's own checks |
 | `constraints/` | the SDC of each mode, `func` and `shift` |
 | `flow/` | the Tcl flow library and the block's stage scripts |
-| `scripts/` | the floorplan, layout, scan shift and reset checks, and the ECO's gate planner and proof |
+| `scripts/` | the floorplan, layout, scan shift and reset checks, and the ECO's gate planner |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
 | `doc/` | the specification, the interface and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
