@@ -42,3 +42,24 @@ eco-hold: eco-rtl
 	@echo "eco-hold: building rx_fifo_hold_tb on $(ECO_HOLD_RTL)"
 	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 --top-module rx_fifo_hold_tb --Mdir $(ECO_DIR)/hold_sim -o rx_fifo_hold_tb $(ECO_HOLD_FILES) $(ECO_DIR)/tb/models/*.sv eco/rx_fifo_hold_tb.sv > $(ECO_DIR)/hold_sim.log 2>&1 || { tail -20 $(ECO_DIR)/hold_sim.log; exit 1; }
 	$(ECO_DIR)/hold_sim/rx_fifo_hold_tb
+
+# ECO revision's own build: synthesis of the patched RTL and the layout on the base database
+ECO_BUILD_DIR := build/$(DESIGN)_eco
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-synth eco-layout eco-stage eco-signoff
+
+# Synthesize the patched copy with the base flow, for the sign-off's equivalence check
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_BUILD_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Apply the ECO to the base revision's final database, in the ECO's build folder
+eco-layout: final
+	$(MAKE) --no-print-directory eco-stage BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR)
+
+eco-stage:
+	$(call stage,eco,,flow/$(DESIGN)/eco.tcl scripts/eco_read_gate.py flow/$(DESIGN)/fillers.tcl flow/lib/layout_image.py $(ECO_BASE_DIR)/final.stamp $(SETUP) $(FLOW_LIB) $(SDC),ECO_BASE_DIR=$(ECO_BASE_DIR) $(OPENROAD) flow/$(DESIGN)/eco.tcl,$(BUILD_DIR)/eco.gds)
+
+# Sign off the ECO revision against the same limits, with its own configuration
+eco-signoff: eco-layout eco-synth
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco

@@ -131,3 +131,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - 194 (router, after iteration 3)
      - 161,460
      - 22,623
+   * - `13 ECO read gate <13_eco_read_gate.rst>`_
+     - 55626ed
+     - ECO netlist, and layout through global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 134,059 (7 added)
+     - n/a
