@@ -115,18 +115,19 @@ early: place
 
 # Whole sign-off of the final layout in both modes, then the project's own checks.
 # Every part runs even when an earlier one fails, so that one run shows every miss.
+# The project's checks run side by side, each with its own output folder.
 # The views are written beside the sign-off run, which does not read them.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
+PROJECT_CHECKS := check-layout check-layout-selftest scan-shift scan-shift-selftest x-check x-check-selftest
+PROJECT_CHECK_JOBS ?= 3
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory views > $(LOG_DIR)/views.log 2>&1 & views=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	wait $$views || { tail -20 $(LOG_DIR)/views.log; echo "signoff: views failed"; status=1; }; \
-	for check in check-layout check-layout-selftest scan-shift scan-shift-selftest x-check x-check-selftest; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
+	$(MAKE) --no-print-directory -k -j $(PROJECT_CHECK_JOBS) $(PROJECT_CHECKS) || { echo "signoff: a project check failed"; status=1; }; \
 	exit $$status
 
 clean:

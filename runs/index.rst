@@ -131,6 +131,16 @@ standard cells, macros aside. Overflow is that of global routing.
      - 194 (router, after iteration 3)
      - 161,460
      - 22,623
+   * - `12 first routed layout and whole sign-off <12_first_signoff.rst>`_
+     - 1daddf4
+     - detailed route, fill, GDS, views and the whole sign-off run
+     - -30.5 (sign-off, SS)
+     - -0.25
+     - -124.1 (SS), -119.9 (FF)
+     - 0
+     - 0 (router)
+     - 161,460 and 493,611 fillers
+     - 22,623
    * - `13 ECO read gate <13_eco_read_gate.rst>`_
      - 55626ed
      - ECO netlist, and layout through global route

@@ -33,13 +33,42 @@ if {[info exists ::env(CHECK_CASE)]} {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 puts "check: parasitics extracted"
 
+# Leave out macros, taps and fillers: only logic counts
+proc logic_cell {master} {
+  expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}}
+}
+
 # Utilization of the placeable area
-set utilization [placeable_utilization]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set placeable [expr {double([$core dx]) * [$core dy]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
+  if {[[$inst getMaster] isBlock]} {
+    set placeable [expr {$placeable - $area}]
+  } elseif {[logic_cell [$inst getMaster]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set placeable [expr {$placeable - double([$box getDX]) * [$box getDY]}]
+}
+set utilization [expr {$cell_area / $placeable}]
 check {$utilization <= $placed_utilization_limit} \
   [format "utilization %.1f%% of the placeable area, limit %.0f%%" [expr {$utilization * 100}] [expr {$placed_utilization_limit * 100}]]
 
 # SLVT share of the standard cells
-lassign [slvt_share] slvt cells
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![logic_cell $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
 set share [expr {double($slvt) / $cells}]
 check {$share <= $slvt_share_limit} \
   [format "SLVT %d of %d cells (%.1f%%), limit %.0f%%" $slvt $cells [expr {$share * 100}] [expr {$slvt_share_limit * 100}]]

@@ -10,14 +10,16 @@ delineator, an extractor and a cut-through RX FIFO. A 32-bit register port on
 its own clock holds the enables, the payload type, the counters and the
 interrupt.
 
-![Placed layout of run 10: the macro row along the south edge in back-to-back pairs, the logic band above it](runs/place.png)
+![Routed layout of run 12: M2 to M4 wiring over the logic band, the macro row along the south edge](runs/route.png)
 
-The block is **not signed off**. Its placed timing meets the plan, the clock
-tree and global route are done with no overflow, and the detailed router has
-run four iterations down to 194 violations (runs/11). That run stopped at
-filler placement before it saved the wires, so no routed database, GDS or
-whole sign-off run exists yet. The clock tree's insertion delay is still well
-above the plan's, and hold at FF is not met.
+The block is **not signed off**. It is routed with no router violation, on
+the floorplan's 482.2 x 110.4 um die, and the whole sign-off run on that
+layout (runs/12) passes DRC, LVS, equivalence, crossings, the bench on both
+netlists, coverage and mutants. It fails setup by 30.5 ps into the RX macros'
+address, hold by up to 124 ps on scan hops into gated clock leaves, 17 data
+and 15 clock pins' slew, three port buffers, the 3% IR drop (4.5%) and the
+netlist-to-RTL check, whose register names synthesis loses. Each miss is
+listed in `signoff/pending`. The timing ECO that repairs hold was not run.
 
 ## Targets and results
 
@@ -30,20 +32,25 @@ above the plan's, and hold at FF is not met.
 | Core clock at SS, placed, with scan, OCV and uncertainty | WNS better than -44 ps | -33.0 ps, TNS -0.38 ns | runs/07, 6fc3f84 | met |
 | Core clock at SS after the clock tree | slack not negative | -40.0 ps (pin at the east end), -26.2 ps (pin at the middle) | runs/09 4f6acd5, runs/10 1a70505 | open |
 | Core clock at SS after global route | slack not negative | -40.8 ps (reset inputs), -33.6 ps (TX queue into the encapsulator), -11.7 ps | runs/09, runs/10, runs/11 | open |
-| Hold at FF | slack not negative | -62.0 ps and -41.4 ps after the clock tree; -118.0, -116.7 and -122.6 ps at global route | runs/09, runs/10, runs/11 | open |
+| Core clock at SS, routed | slack not negative | -30.5 ps, 30 endpoints (RX read address into the west macros; the SRAM view is typical only) | sign-off `slack`, runs/12, 1daddf4 | open |
+| Hold | slack not negative | -62.0 ps and -41.4 ps at FF after the clock tree; -122.6 ps at global route; routed: -124.1 ps at SS, -119.9 ps at FF (1,500 endpoints) | runs/09, runs/10, runs/11, sign-off `slack` in runs/12 | open |
 | Clock insertion delay at SS | under 300 ps | 392 to 620 ps, 330 to 550 ps with the pin at the middle | runs/09, runs/10 | open |
-| SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps (76.6 ps at FF) with the pin at the middle | runs/09, runs/10 | met in runs/10, not yet routed |
+| SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps after the clock tree with the pin at the middle, 96.7 ps routed (65.9 ps at FF) | runs/09, runs/10, `check-layout` in runs/12 | open |
 | Global route | no overflow | no overflow, 1,492,307 um with half of M2 left to pin access | runs/11 | met |
 | Cell count | about 50,000 (plan) | 134,052 synthesized, 142,460 placed, 161,464 at global route | runs/10 | over the plan, within the size bar |
-| Utilization of the placeable area | 48% at start | 57.3% placed, 61.3% at global route | runs/10 | met at start |
+| Utilization of the placeable area | 48% at start, at most 65% | 57.3% placed, 61.3% routed (fillers aside) | runs/10, `check-layout` in runs/12 | met |
 | Outline | about 4.5:1, east-west | 482.2 x 110.4 um die (4.4:1) | runs/09, runs/10 | met |
 | Pins | client west, framer east, the rest north, none south | as specified | CI floorplan check | met |
 | Scan | sixteen chains, one on `reg_clk` | 15 x 1,944 or 1,945 flops on `core_clk`, 99 on `reg_clk` | runs/09, runs/10 | met, chains longer than the plan's 1,000 |
-| SLVT share | at most 28% | 1.0% at global route | runs/10 | met |
-| Crossings, structure, equivalence, size, macros | every item passes | crossings 9/9, structure 7/7, equiv 6/6, size 2/2, macros 7/7 on the global-routed database | runs/10, 1a70505 | met before detailed routing |
-| Netlist against the RTL | every item passes | rtl 4 of 6: 4,025 RTL registers unpaired by name; grid 6 of 7 (late buffers' supply pins, tied at the route stage) | runs/10 | open |
+| SLVT share | at most 28% | 1.0% of the logic cells, routed | `check-layout` in runs/12 | met |
+| Crossings, structure, equivalence, size, macros | every item passes | crossings 9/9, structure 7/7, equiv 6/6, size 2/2, macros 7/7 on the routed layout | sign-off, runs/12 | met |
+| Netlist against the RTL | every item passes | rtl 4 of 6: 4,758 next states and 592 macro inputs differ, where 4,025 RTL registers have no partner by name | sign-off `rtl`, runs/12 | open |
 | Constraints, taps, port budgets | no failing item | SIGNOFF PARTIAL, nothing failing (sdc 23/23, constrained 19/19, exceptions 3/3, placement 2/2) | `make early` on runs/10's placement, 1a70505 | met before routing |
-| Detailed route, DRC, LVS, IR drop, power | sign-off | router: 51,647 violations after its first iteration, 194 after its fourth; the wires were not saved (fill stopped the stage) | runs/11 | open |
+| Detailed route | no violation | 0 after the router's seventh iteration (3 h 33 min, 8 threads, 46.5 GB) | runs/12 | met |
+| DRC, LVS, grid, power, gate simulation | every item passes | drc 3/3, lvs 7/7, grid 7/7, power 4/4, gatesim 16/16 | sign-off, runs/12 | met |
+| Static IR drop | at most 3% | 4.54% on VDD, 4.22% on VSS, at the RX macros | sign-off `ir`, runs/12 | open |
+| Slew and port buffers | every item passes | 17 data pins over 320 ps at SS; 15 clock pins over 60 ps at TT; 3 inputs without a port buffer | sign-off `electrical` and `clocks`, runs/12 | open |
+| Scan shift and reset checks | pass | 16 chains shift on the routed netlist; every control output known after reset | `scan-shift`, `x-check`, runs/12 | met |
 | Functional ECO | signed off like the base | RTL and bench patches in `eco/`; 7 cells gate the RX word rule; the layout script has run through global route on the base's final database, not yet through detailed route | `make eco-hold`, bench run eco_hold, runs/13 | open |
 
 ## Building and testing
@@ -81,9 +88,10 @@ reset, in Icarus, on the synthesized netlist, because Icarus 13 cannot
 elaborate the RTL), each with a selftest that shows it failing on its bad
 cases. The port skew and the clock-pin slew at TT are judged by the sign-off
 command's `clocks` check, so the project has no script of its own for them.
-It takes hours: the detailed route alone ran 3 hours 30 minutes with eight
-threads and peaked at 47.8 GB of memory (runs/11), so run it alone on the
-machine.
+It takes hours: the detailed route alone ran 3 hours 33 minutes with eight
+threads and peaked at 46.5 GB of memory, and the sign-off run 1.7 hours with
+12 jobs (runs/12), so run it alone on the machine. `SIGNOFF_JOBS` sets the
+sign-off run's jobs and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place` (each stage is reused
 when the content of its inputs is unchanged), `lint`, `model-test`,
