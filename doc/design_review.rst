@@ -230,7 +230,9 @@ Review of the changed plan
      - High
      - Set the lead at FF against the earliest writer, at least 65 ps there
        (about 137 ps at SS); write setup at SS keeps about 255 ps.
-     - Open. The check script still holds the plan's window at SS.
+     - Open. The check script still holds the plan's window at SS. On the
+       routed layout the lead is 96.7 ps at SS and 65.9 ps at FF (run record
+       12), and no hold miss at an SRAM pin is among the worst paths there.
    * - C3
      - A counter read across a core reset. The core's acknowledge toggle is
        forced to 0 on the edge where ``core_in_reset`` rises, and the two
@@ -252,7 +254,9 @@ Review of the changed plan
      - Medium
      - Stitch within a leaf cluster first, and order crossings between
        clusters from later to earlier clock or add a lockup latch.
-     - Open. Run 08's worst hold misses are such shift hops.
+     - Open. Run 08's worst hold misses are such shift hops, and so are the
+       routed layout's: -124.1 ps at SS and -119.9 ps at FF, from a register on
+       the free tree into a gated leaf about 170 ps later (run record 12).
    * - C5
      - 29,259 scan flops in chains of 1,944 double the shift time, and the
        flops alone take about as much area as the plan's whole cell estimate.
