@@ -60,10 +60,11 @@ four minutes. The signal wire is 1,204,086 um, of which 182,129 um on M2,
 369,523 um on M3, 368,125 um on M4, 103,583 um on M5, 166,590 um on M6 and
 14,134 um on M7.
 
-The routed die is the floorplan's, 482.22 x 110.43 um (0.0533 mm2). The
-standard cells take 22,623 um2 and the macros 11,236 um2 (161,460 cells
-before fill, 157,784 of them logic, the rest taps), which is 61.3% of the
-placeable area. 493,611 fillers complete the rows.
+The routed die is the floorplan's, 482.22 x 110.43 um (53,252 um2, core
+50,710 um2). The sign-off gives 22,516 um2 of standard cells, and the
+macros take 11,236 um2. 157,784 logic cells (taps, macros and fillers aside)
+take 61.3% of the placeable area (``check-layout``), and 493,611 fillers
+complete the rows.
 
 .. image:: route.png
    :alt: Routed layout: M2 to M4 wiring over the logic band, the macro row along the south edge
@@ -71,8 +72,8 @@ placeable area. 493,611 fillers complete the rows.
 Sign-off
 --------
 
-The whole run in both modes (``build/signoff/full``) took about 1.7 hours
-with 12 jobs. Its lines, in the order they finished:
+The whole run in both modes (``build/signoff/full``) took 1 hour 50
+minutes with 12 jobs. Its lines, in the order they finished:
 
 .. code-block:: text
 
@@ -119,7 +120,21 @@ the functional mode's, and hold fails at TT (849 endpoints) between SS and
 FF. Paths that touch the SRAMs rest on their typical-only view, so the
 setup miss into the macro address is an estimate.
 
-SIGNOFF_TAIL_PLACEHOLDER
+The routing check, whose own detailed check ran strip by strip, ended last:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 6621 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_throughput_gbps=288 synth_cells=1.3404e+05 die_area_um2=53252 core_area_um2=50710 cell_area_um2=22516 wire_length_um=1.2041e+06 power_mw=191.03 ...
+   SIGNOFF FAIL elgon_gfpm (not signed off): 23 passed; failed: rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 1 hour 50 minutes. Its verdict is FAIL, not OPEN: the keyed
+rows of ``signoff/pending`` for these items were written while the run was
+going, and no run has read them since. The figures are in
+``runs/signoff.csv``, written by this run's ``--record``.
 
 Violations by class
 -------------------
@@ -182,7 +197,11 @@ Project checks
 The project's own checks ran on the same layout, side by side
 (``make -k -j 3 FINAL_FROM=fill check-layout check-layout-selftest scan-shift
 scan-shift-selftest x-check x-check-selftest``), while the sign-off run was
-still in its routing check.
+still in its routing check. ``make signoff`` then began the same checks one
+after another, and was stopped there, since they had all ended. The Makefile
+now runs them side by side as above. Every selftest failed on each of its bad
+cases as it must (``check-layout``: SLVT 100.0%, SRAM offsets 85.8 and 477.3
+ps, utilization 198.2%).
 
 .. code-block:: text
 

@@ -89,7 +89,7 @@ elaborate the RTL), each with a selftest that shows it failing on its bad
 cases. The port skew and the clock-pin slew at TT are judged by the sign-off
 command's `clocks` check, so the project has no script of its own for them.
 It takes hours: the detailed route alone ran 3 hours 33 minutes with eight
-threads and peaked at 46.5 GB of memory, and the sign-off run 1.7 hours with
+threads and peaked at 46.5 GB of memory, and the sign-off run 1 hour 50 minutes with
 12 jobs (runs/12), so run it alone on the machine. `SIGNOFF_JOBS` sets the
 sign-off run's jobs and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
