@@ -3,6 +3,7 @@
 source flow/elgon_gfpm/setup.tcl
 source flow/lib/open.tcl
 source flow/lib/report.tcl
+source flow/lib/parasitics.tcl
 source flow/lib/clock.tcl
 set failures 0
 set layout_stage final
@@ -30,7 +31,7 @@ if {[info exists ::env(CHECK_CASE)]} {
   puts "case: $::env(CHECK_CASE)"
   source $::env(CHECK_CASE)
 }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $build_dir/check_layout.spef
 puts "check: parasitics extracted"
 
 # Leave out macros, taps and fillers: only logic counts

@@ -4,6 +4,7 @@ source flow/elgon_gfpm/setup.tcl
 source flow/elgon_gfpm/fillers.tcl
 source flow/lib/open.tcl
 source flow/lib/report.tcl
+source flow/lib/parasitics.tcl
 set thread_count 4
 set ::clock_tree_built 1
 file mkdir $report_dir
@@ -234,7 +235,7 @@ exec klayout -zz -r flow/lib/layout_image.py -rd "lefs=$lefs" -rd "layers=OUTLIN
   -rd def_file=$build_dir/eco.def -rd png_file=$report_dir/eco.png -rd width=800
 
 # Report timing on the extracted wires at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $build_dir/eco.spef
 set slow [lindex [get_scenes SS] 0]
 set fast [lindex [get_scenes FF] 0]
 set file [open $report_dir/eco.timing.rpt w]

@@ -3,6 +3,7 @@
 source flow/elgon_gfpm/setup.tcl
 source flow/lib/open.tcl
 source flow/lib/report.tcl
+source flow/lib/parasitics.tcl
 set thread_count 8
 set ::clock_tree_built 1
 # Start from the timing ECO, or from another stage named in FINAL_FROM (such as fill)
@@ -32,7 +33,7 @@ exec klayout -zz -r flow/lib/layout_image.py -rd "lefs=$lefs" -rd "layers=OUTLIN
   -rd def_file=$build_dir/final.def -rd png_file=$report_dir/final.png -rd width=1600
 
 # Report timing on the extracted wires at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $build_dir/final.spef
 set slow [lindex [get_scenes SS] 0]
 set fast [lindex [get_scenes FF] 0]
 set file [open $report_dir/final.timing.rpt w]
