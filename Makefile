@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn place clock_tree cts global_route route fill timing_eco final views check-floorplan check-floorplan-selftest check-layout check-layout-selftest early signoff clean
+.PHONY: all synth floorplan pdn place clock_tree cts global_route route fill eco_repair timing_eco final views check-floorplan check-floorplan-selftest check-layout check-layout-selftest early signoff clean
 
 all: place
 
@@ -63,14 +63,19 @@ route: global_route
 fill: route
 	$(call stage,fill,route,flow/$(DESIGN)/fill.tcl flow/$(DESIGN)/fillers.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/fill.tcl,$(BUILD_DIR)/fill.odb)
 
-timing_eco: fill
-	$(call stage,timing_eco,fill,flow/$(DESIGN)/timing_eco.tcl flow/$(DESIGN)/fillers.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/timing_eco.tcl,$(BUILD_DIR)/timing_eco.odb)
+# Timing ECO on the routed database: repairs and new guides (eco_repair), then the router on the
+# nets that changed, fill and extraction (timing_eco)
+eco_repair: fill
+	$(call stage,eco_repair,fill,flow/$(DESIGN)/eco_repair.tcl flow/$(DESIGN)/fillers.tcl flow/lib/clock.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/eco_repair.tcl,$(BUILD_DIR)/eco_repair.odb)
+
+timing_eco: eco_repair
+	$(call stage,timing_eco,eco_repair,flow/$(DESIGN)/timing_eco.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/timing_eco.tcl,$(BUILD_DIR)/timing_eco.odb)
 
 # The final database comes from the timing ECO, or from the stage named in FINAL_FROM (fill
 # skips the ECO, whose own detailed route needs a clean route to be short)
 FINAL_FROM ?= timing_eco
 final: $(FINAL_FROM)
-	$(call stage,final,$(FINAL_FROM),flow/$(DESIGN)/final.tcl flow/lib/layout_image.py $(SETUP) $(FLOW_LIB) $(SDC),FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/$(DESIGN)/final.tcl,$(BUILD_DIR)/final.gds)
+	$(call stage,final,$(FINAL_FROM),flow/$(DESIGN)/final.tcl flow/lib/layout_image.py flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/$(DESIGN)/final.tcl,$(BUILD_DIR)/final.gds)
 
 # Hand-off views: LEF, Liberty and SPEF of each corner, netlist and SDC, each corner in a session of its own
 views: final

@@ -1,0 +1,351 @@
+# Elgon-GFPM timing ECO, first part: repairs on the routed and filled database
+#
+# The edits are those that the first whole sign-off run of the routed layout called for:
+# the SRAM branch's lead, clock leaves whose far pins see a slow edge, the input ports that
+# reach logic with no buffer, data slew, hold, then setup. Every cell that was there stays
+# where it was; only new and resized cells are legalized. The nets that the edits touch lose
+# their wires and get new global-route guides, and the second part (timing_eco.tcl) routes them.
+
+source flow/elgon_gfpm/setup.tcl
+source flow/elgon_gfpm/fillers.tcl
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+source flow/lib/clock.tcl
+source flow/lib/parasitics.tcl
+set thread_count 8
+set ::clock_tree_built 1
+open_stage fill
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $report_dir
+
+# Settings of this ECO
+set sram_lead_window {100.0 110.0}
+set sram_lead_aim 104.0
+set clock_slew_aim 52.0
+set unbuffered_ports {core_rst_n reg_rst_n framer_rx_data[105]}
+set port_buffer BUFx4_ASAP7_75t_L
+set hold_margin 10.0
+
+# Time the routed wires, with the scan enable free as at the clock tree stage, so that the
+# shift paths get hold repair too; shift runs at 100 MHz, so their setup is left out here
+remove_fillers
+extract_routed $build_dir/eco_repair_before.spef
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+proc report_slack {step} {
+  set ss [lindex [get_scenes SS] 0]
+  set ff [lindex [get_scenes FF] 0]
+  puts [format "timing ECO %s: setup %.1f ps (TNS %.1f ps) at SS, hold %.1f ps at SS, %.1f ps at FF, %d instances" $step \
+    [expr {[sta::worst_slack_scene $ss max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $ss min] * 1e12}] [expr {[sta::worst_slack_scene $ff min] * 1e12}] \
+    [llength [[ord::get_db_block] getInsts]]]
+}
+report_slack "routed"
+
+# Note every net's pins, every cell's place and master, to find what the edits touch
+proc net_pins {net} {
+  return [lsort [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]]
+}
+set before_pins {}
+foreach net [$block getNets] { dict set before_pins [$net getName] [net_pins $net] }
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Legalize once on the placement as it stands, which moves nothing: insert_buffer stops on a
+# floating point exception unless the detailed placer has run in the session
+detailed_placement
+
+# 1. SRAM lead (R11: 100 to 110 ps at SS). The clock tree stage tuned the last delay buffer of
+# the branch; routing has moved the lead since. Try each delay cell in each delay buffer's place
+# and keep the setting nearest the aim.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_cells} { lappend macros $inst }
+}
+set sram_inputs {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} { lappend sram_inputs $iterm }
+  }
+}
+set writers [register_fanin $sram_inputs]
+set sram_pins [lmap inst $macros { string cat [$inst getName] /clk }]
+proc sram_lead {corner} {
+  global writers sram_pins
+  return [expr {[mean_pin_latency $writers $corner] - [mean_pin_latency $sram_pins $corner]}]
+}
+set lead [sram_lead SS]
+puts [format "timing ECO: SRAM branch leads by %.1f ps at SS before" $lead]
+set delay_buffers [lsort [lmap inst [$block getInsts] { if {![string match sram_clock_delay* [$inst getName]]} continue; $inst getName }]]
+set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+lassign $sram_lead_window lead_low lead_high
+if {$lead < $lead_low + 1.0 || $lead > $lead_high - 1.0} {
+  foreach name $delay_buffers {
+    set inst [$block findInst $name]
+    set best [list [[$inst getMaster] getName] $lead]
+    foreach master $delay_masters {
+      if {$master eq [lindex $best 0]} continue
+      replace_cell $name [lindex [get_lib_cells */$master] 0]
+      set trial [sram_lead SS]
+      puts [format "timing ECO: %s as %s, SRAM branch leads by %.1f ps" $name $master $trial]
+      if {abs($trial - $sram_lead_aim) < abs([lindex $best 1] - $sram_lead_aim)} { set best [list $master $trial] }
+    }
+    lassign $best master lead
+    replace_cell $name [lindex [get_lib_cells */$master] 0]
+    if {$lead >= $lead_low + 1.0 && $lead <= $lead_high - 1.0} break
+  }
+}
+set lead [sram_lead SS]
+puts [format "timing ECO: SRAM branch leads by %.1f ps at SS, %.1f ps at FF" $lead [sram_lead FF]]
+
+# 2. Clock leaves whose far pins see a slow edge (the clock-pin limit is 60 ps at TT, and the
+# routed leaves run about 10% slower at SS). Such a leaf is long: the slew is the wire's, the same
+# at SS and FF. A copy of its buffer, fed from the same net, takes the pins of the far half.
+# The worst slew at a pin over both corners, in ps
+proc pin_slew {name} {
+  return [expr {[get_property [get_pins $name] slew_max] * 1.0}]
+}
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver ""
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } elseif {[[$term getMTerm] getName] eq "CLK" && ![[[$term getInst] getMaster] isBlock]} {
+      lappend sinks $term
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 4} continue
+  set driver_inst [$driver getInst]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+  set worst 0.0
+  foreach term $sinks {
+    set slew [pin_slew [[$term getInst] getName]/CLK]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst <= $clock_slew_aim} continue
+
+  # Two groups by place along the leaf, split at the widest gap in x after sorting
+  set placed [lsort -integer -index 0 [lmap term $sinks { list [lindex [[$term getInst] getLocation] 0] [lindex [[$term getInst] getLocation] 1] $term }]]
+  set driver_x [lindex [$driver_inst getLocation] 0]
+  set widest -1
+  set cut 0
+  for {set i 1} {$i < [llength $placed]} {incr i} {
+    set gap [expr {[lindex $placed $i 0] - [lindex $placed [expr {$i - 1}] 0]}]
+    if {$gap > $widest} { set widest $gap; set cut $i }
+  }
+  set left [lrange $placed 0 [expr {$cut - 1}]]
+  set right [lrange $placed $cut end]
+  # If no gap stands out, halve the leaf
+  if {$widest < 5 * $dbu || [llength $left] < 2 || [llength $right] < 2} {
+    set cut [expr {[llength $placed] / 2}]
+    set left [lrange $placed 0 [expr {$cut - 1}]]
+    set right [lrange $placed $cut end]
+  }
+  # The group farther from the buffer moves to the copy
+  set left_x [expr {[tcl::mathop::+ {*}[lmap item $left { lindex $item 0 }]] / double([llength $left])}]
+  set right_x [expr {[tcl::mathop::+ {*}[lmap item $right { lindex $item 0 }]] / double([llength $right])}]
+  set far [expr {abs($left_x - $driver_x) > abs($right_x - $driver_x) ? $left : $right}]
+  set far_x [expr {round([tcl::mathop::+ {*}[lmap item $far { lindex $item 0 }]] / double([llength $far]))}]
+  set far_y [expr {round([tcl::mathop::+ {*}[lmap item $far { lindex $item 1 }]] / double([llength $far]))}]
+
+  set name [$driver_inst getName]_split
+  set input_net [[$driver_inst findITerm A] getNet]
+  set master [[$driver_inst getMaster] getName]
+  add_clock_buffer $name $master [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}]
+  connect_pin [$input_net getName] $name/A
+  foreach item $far {
+    set term [lindex $item 2]
+    set pin [[$term getInst] getName]/CLK
+    disconnect_pin [$net getName] $pin
+    connect_pin ${name}_out $pin
+  }
+  incr split_leaves
+  puts [format "timing ECO: leaf %s, worst clock pin %.1f ps at SS, %d of %d pins moved to %s at (%.1f, %.1f) um" \
+    [$net getName] $worst [llength $far] [llength $sinks] $name [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}]]
+}
+puts "timing ECO: $split_leaves clock leaves split"
+
+# The routed wires time every net that stands. The resizer has no estimate for a net that it
+# changes here: it lost the old wire's delay with each hold buffer, and read no global route on
+# nets whose pins share one routing cell (RSZ-0074). So setup is repaired by sizing alone, which
+# keeps every net, and slew and hold by cells counted from the slack before the edits.
+global_route -start_incremental
+
+# 3. Inputs that reach logic with no buffer between: a buffer at each port
+foreach port $unbuffered_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { error "timing ECO: no port $port" }
+  set net [get_nets [[$bterm getNet] getName]]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0)}]
+  set y [expr {min(max($y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 1.0)}]
+  set name port_buffer_[regsub -all {[\[\]]} $port _]
+  insert_buffer -net $net -buffer_cell [lindex [get_lib_cells */$port_buffer] 0] -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  puts [format "timing ECO: %s buffered by %s at (%.1f, %.1f) um" $port $name $x $y]
+}
+report_slack "clock and port edits"
+
+# 4. Setup by Vt swaps and larger cells only
+repair_timing -setup -sequence "vt_swap,sizeup" -repair_tns $repair_tns_percent -max_passes $repair_max_passes \
+  -skip_last_gasp -verbose
+report_slack "setup repair"
+
+# 5. Data slew: a buffer halfway along each net whose far pin sees a slow edge (limit 320 ps)
+set slew_aim 290.0
+set slew_buffer BUFx6f_ASAP7_75t_L
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver ""
+  set worst 0.0
+  set far ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver $term; continue }
+    if {![$term isInputSignal]} continue
+    set slew [pin_slew [[$term getInst] getName]/[[$term getMTerm] getName]]
+    if {$slew > $worst} { set worst $slew; set far $term }
+  }
+  if {$driver ne "" && $worst > $slew_aim} { lappend slow_nets [list $net $driver $far $worst] }
+}
+set slew_buffers 0
+foreach item $slow_nets {
+  lassign $item net driver far worst
+  set from [[$driver getInst] getLocation]
+  set to [[$far getInst] getLocation]
+  set x [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $dbu}]
+  set y [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $dbu}]
+  set name slew_buffer_$slew_buffers
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex [get_lib_cells */$slew_buffer] 0] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  incr slew_buffers
+  puts [format "timing ECO: net %s, %.1f ps at %s/%s, buffered by %s at (%.1f, %.1f) um" [$net getName] $worst \
+    [[$far getInst] getName] [[$far getMTerm] getName] $name $x $y]
+}
+puts "timing ECO: $slew_buffers slew buffers"
+
+# 6. Hold: a chain of delay cells in front of each endpoint that misses, long enough at both
+# corners by the cell's smallest delay in its tables, and never more than the endpoint's setup
+# slack at SS allows by the cell's delay at its largest load in use here
+set hold_cell HB4xp67_ASAP7_75t_L
+set hold_cell_delay {FF 28.5 SS 50.3}
+set hold_cell_setup_delay 80.0
+set setup_margin 20.0
+proc end_slacks {side scene limit} {
+  set slacks {}
+  foreach end [sta::find_timing_paths -path_delay $side -scenes [get_scenes $scene] -group_path_count 10000000 \
+      -endpoint_path_count 1] {
+    set slack [expr {[$end slack] * 1e12}]
+    if {$slack >= $limit} continue
+    set name [get_full_name [$end pin]]
+    if {![dict exists $slacks $name] || [dict get $slacks $name] > $slack} { dict set slacks $name $slack }
+  }
+  return $slacks
+}
+set hold_slacks [dict create FF [end_slacks min FF $hold_margin] SS [end_slacks min SS $hold_margin]]
+set hold_pins [lsort -unique [concat [dict keys [dict get $hold_slacks FF]] [dict keys [dict get $hold_slacks SS]]]]
+set setup_slacks [end_slacks max SS 1e9]
+puts "timing ECO: [llength $hold_pins] endpoints under $hold_margin ps of hold slack at FF or SS"
+set hold_cells 0
+set short 0
+foreach name $hold_pins {
+  set count 0
+  foreach corner {FF SS} {
+    if {![dict exists $hold_slacks $corner $name]} continue
+    set need [expr {$hold_margin - [dict get $hold_slacks $corner $name]}]
+    set count [expr {max($count, int(ceil($need / [dict get $hold_cell_delay $corner])))}]
+  }
+  set pin [get_pins $name]
+  if {[$pin is_top_level_port]} continue
+  if {[dict exists $setup_slacks $name]} {
+    set room [expr {int(floor(([dict get $setup_slacks $name] - $setup_margin) / $hold_cell_setup_delay))}]
+    if {$room < $count} {
+      incr short
+      puts [format "timing ECO: %s takes %d delay cells where hold wants %d" $name [expr {max($room, 0)}] $count]
+      set count [expr {max($room, 0)}]
+    }
+  }
+  set term [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -load_pins [list $pin] -buffer_cell [lindex [get_lib_cells */$hold_cell] 0] -location [list $x $y] \
+      -buffer_name hold_delay_$hold_cells -net_name hold_delay_${hold_cells}_net
+    incr hold_cells
+  }
+}
+puts "timing ECO: $hold_cells delay cells on [llength $hold_pins] endpoints, $short of them held short by setup"
+report_slack "hold cells (new nets without wire)"
+
+# Legalize the new and resized cells only: every cell that stays as it was is locked meanwhile
+set unlocked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} continue
+  lassign [dict get $before_cells $name] location master status
+  if {$master ne [[$inst getMaster] getName]} continue
+  if {$status in {PLACED SUGGESTED}} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked [list $inst $status]
+  }
+}
+detailed_placement
+foreach item $unlocked { lassign $item inst status; $inst setPlacementStatus $status }
+check_placement -verbose
+
+# Take the wires off every net whose pins changed, or whose cells moved or changed master
+set changed {}
+set added 0
+set resized 0
+set moved 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} { dict set changed $name 1 }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $before_cells $name] location master status
+  if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+  if {$location ne [$inst getLocation]} { incr moved } else { incr resized }
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} { dict set changed [[$term getNet] getName] 1 }
+  }
+}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "timing ECO: $added cells added, $resized resized, $moved moved; [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# Guides must stand on every net to route again, for the router of the second part
+set unguided 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] > 1} { incr unguided }
+}
+puts "timing ECO: $unguided of [dict size $changed] nets to route have no guide"
+if {$unguided > 0} { error "timing ECO: $unguided nets to route have no guide" }
+
+lassign [slvt_share] slvt cells
+puts [format "timing ECO: %d of %d cells SLVT (%.1f%%), utilization %.1f%% of the placeable area" $slvt $cells \
+  [expr {100.0 * $slvt / $cells}] [expr {[placeable_utilization] * 100}]]
+save_stage eco_repair
+tee -file $report_dir/eco_repair.timing.rpt -quiet { report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -format end }
+tee -append -file $report_dir/eco_repair.timing.rpt -quiet { report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -format end }
