@@ -118,10 +118,10 @@ check-layout-selftest: final
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb
 
-# Whole sign-off of the final layout in both modes, then the project's own checks.
-# Every part runs even when an earlier one fails, so that one run shows every miss.
-# The project's checks run side by side, each with its own output folder.
-# The views are written beside the sign-off run, which does not read them.
+# Whole sign-off of the final layout in both modes, with the project's own checks and the
+# views beside it. Every part runs even when another fails, so that one run shows every miss.
+# The project's checks run side by side, each with its own output folder, and the sign-off
+# run does not read the views.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
@@ -130,9 +130,11 @@ PROJECT_CHECK_JOBS ?= 3
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory views > $(LOG_DIR)/views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory -k -j $(PROJECT_CHECK_JOBS) $(PROJECT_CHECKS) > $(LOG_DIR)/project_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	wait $$views || { tail -20 $(LOG_DIR)/views.log; echo "signoff: views failed"; status=1; }; \
-	$(MAKE) --no-print-directory -k -j $(PROJECT_CHECK_JOBS) $(PROJECT_CHECKS) || { echo "signoff: a project check failed"; status=1; }; \
+	wait $$checks || { grep -E "^(PASS|FAIL)|failed|passed, but" $(LOG_DIR)/project_checks.log; echo "signoff: a project check failed"; status=1; }; \
+	grep -E "^(PASS|FAIL) |selftest: every|chains|x-check" $(LOG_DIR)/project_checks.log; \
 	exit $$status
 
 clean:
