@@ -31,7 +31,10 @@ if {[info exists ::env(CHECK_CASE)]} {
   puts "case: $::env(CHECK_CASE)"
   source $::env(CHECK_CASE)
 }
-extract_routed $build_dir/check_layout.spef
+# Give each bad case its own SPEF, since the check and its selftest run side by side
+set spef_name check_layout
+if {[info exists ::env(CHECK_CASE)]} { append spef_name _[file rootname [file tail $::env(CHECK_CASE)]] }
+extract_routed $build_dir/$spef_name.spef
 puts "check: parasitics extracted"
 
 # Leave out macros, taps and fillers: only logic counts
