@@ -231,8 +231,11 @@ Review of the changed plan
      - Set the lead at FF against the earliest writer, at least 65 ps there
        (about 137 ps at SS); write setup at SS keeps about 255 ps.
      - Open. The check script still holds the plan's window at SS. On the
-       routed layout the lead is 96.7 ps at SS and 65.9 ps at FF (run record
-       12), and no hold miss at an SRAM pin is among the worst paths there.
+       routed wires of run 12 the lead is 129.8 ps at SS and 98.9 ps at FF
+       (run record 14; the 96.7 ps of run record 12 was timed with no wire),
+       and no hold miss at an SRAM pin is among the worst paths there. The
+       timing ECO sets it to 102.9 ps at SS and 82.8 ps at FF before its
+       changed nets are routed.
    * - C3
      - A counter read across a core reset. The core's acknowledge toggle is
        forced to 0 on the edge where ``core_in_reset`` rises, and the two

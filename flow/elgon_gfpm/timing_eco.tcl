@@ -10,6 +10,23 @@ set ::clock_tree_built 1
 open_stage eco_repair
 set block [ord::get_db_block]
 
+# Take the guides off every net that keeps its wires. With a guide, the router lays a net again
+# over its old wires, at the cost and memory of a whole route (runs/14).
+set kept 0
+set to_route 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    if {[llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr kept
+    }
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr to_route
+  }
+}
+puts "timing ECO: guides taken off $kept routed nets, $to_route nets to route"
+
 # The router keeps the wires that stand and lays the nets that eco_repair stripped, along their
 # new guides. A pin with no access point (DRT-1231) on a net that was not touched has stopped such
 # a route before: then that net's wires go too, and the router runs again, at most three times.

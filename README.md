@@ -19,7 +19,10 @@ netlists, coverage and mutants. It fails setup by 30.5 ps into the RX macros'
 address, hold by up to 124 ps on scan hops into gated clock leaves, 17 data
 and 15 clock pins' slew, three port buffers, the 3% IR drop (4.5%) and the
 netlist-to-RTL check, whose register names synthesis loses. Each miss is
-listed in `signoff/pending`. The timing ECO that repairs hold was not run.
+listed in `signoff/pending`. The timing ECO that repairs setup, hold, slew,
+the port buffers and the SRAM clock lead is scripted (runs/14), but the
+router has not yet laid its changes, so the sign-off figures are still those
+of the filled route.
 
 ## Targets and results
 
@@ -35,7 +38,7 @@ listed in `signoff/pending`. The timing ECO that repairs hold was not run.
 | Core clock at SS, routed | slack not negative | -30.5 ps, 30 endpoints (RX read address into the west macros; the SRAM view is typical only) | sign-off `slack`, runs/12, 1daddf4 | open |
 | Hold | slack not negative | -62.0 ps and -41.4 ps at FF after the clock tree; -122.6 ps at global route; routed: -124.1 ps at SS, -119.9 ps at FF (1,500 endpoints) | runs/09, runs/10, runs/11, sign-off `slack` in runs/12 | open |
 | Clock insertion delay at SS | under 300 ps | 392 to 620 ps, 330 to 550 ps with the pin at the middle | runs/09, runs/10 | open |
-| SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps after the clock tree with the pin at the middle, 96.7 ps routed (65.9 ps at FF) | runs/09, runs/10, `check-layout` in runs/12 | open |
+| SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps after the clock tree with the pin at the middle, 129.8 ps on the routed wires; 102.9 ps after the timing ECO's edits, not yet routed | runs/09, runs/10, runs/14 | open |
 | Global route | no overflow | no overflow, 1,492,307 um with half of M2 left to pin access | runs/11 | met |
 | Cell count | about 50,000 (plan) | 134,052 synthesized, 142,460 placed, 161,464 at global route | runs/10 | over the plan, within the size bar |
 | Utilization of the placeable area | 48% at start, at most 65% | 57.3% placed, 61.3% routed (fillers aside) | runs/10, `check-layout` in runs/12 | met |
@@ -77,10 +80,12 @@ above.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS: the
 clock tree (`make clock_tree`, `cts`), global and detailed routing
-(`global_route`, `route`), the fillers (`fill`), the timing ECO on the routed database
-(`timing_eco`), the final database, netlist and GDS (`final`) and the hand-off
-views (`views`: LEF, Liberty and SPEF at SS and FF, netlist and SDC). It then
-runs the whole sign-off in both modes and the project's own checks:
+(`global_route`, `route`), the fillers (`fill`), the timing ECO on the routed
+database (`eco_repair` makes the edits and new guides, `timing_eco` routes the
+changed nets, fills and times the result), the final database, netlist and
+GDS (`final`) and the hand-off views (`views`: LEF, Liberty and SPEF at SS and
+FF, netlist and SDC). It runs the whole sign-off in both modes and, beside
+it, the project's own checks:
 `check-layout` (utilization of the placeable area, SLVT share and the SRAM
 clock lead), `scan-shift` (a pattern flushed through all sixteen chains of the
 final netlist in Verilator) and `x-check` (no control output unknown after
@@ -90,14 +95,16 @@ cases. The port skew and the clock-pin slew at TT are judged by the sign-off
 command's `clocks` check, so the project has no script of its own for them.
 It takes hours: the detailed route alone ran 3 hours 33 minutes with eight
 threads and peaked at 46.5 GB of memory, and the sign-off run 1 hour 50 minutes with
-12 jobs (runs/12), so run it alone on the machine. `SIGNOFF_JOBS` sets the
+12 jobs (runs/12), so run it alone on the machine. Every routed figure of the
+flow comes from the extracted wires, written as SPEF and read back at each
+corner (`flow/lib/parasitics.tcl`). `SIGNOFF_JOBS` sets the
 sign-off run's jobs and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place` (each stage is reused
 when the content of its inputs is unchanged), `lint`, `model-test`,
 `function`, `mutants`, `check-floorplan`, `early`. Builds go to `build/`.
 `make final FINAL_FROM=fill` takes the final database from the filled route
-and skips the timing ECO.
+and skips the timing ECO, whose route does not yet finish (runs/14).
 
 The functional ECO's RTL and bench changes are patches in `eco/`, so that the
 base sources stay frozen. `make eco-rtl` copies `rtl/` and `tb/` into the
@@ -126,12 +133,20 @@ eco-signoff` runs the sign-off on `signoff/elgon_gfpm_eco.toml`.
 
 ## Open items
 
-The list with figures is in `signoff/pending`. The main ones: the clock
-tree's insertion delay (330 to 550 ps against 300), whose spread between the
-free registers and those behind the clock gates causes most hold misses at
-FF; the detailed route, which reached 194 violations after four iterations
-but has not yet been saved, and the GDS and whole sign-off run after it; the cell count
-against the plan; the sign-off `rtl` check, which cannot pair 4,025
-registers of wide data arrays by name; the open rows C1, C2, C4 and C5 of the review of the
-changed plan in `doc/design_review.rst`; and everything that a whole sign-off
-run judges after detailed routing, with the functional ECO.
+The list with figures is in `signoff/pending`. The main ones:
+
+- The timing ECO's route. The router, run in a session of its own on a
+  database that keeps the old guides of every net, went through the design
+  at the pace and memory of a full route and counted 2.2 million violations
+  by a third of its first iteration (runs/14), so it was laying every net
+  again over its old wires. It was stopped. Its setup, hold, slew, clock
+  slew, port buffer and SRAM lead fixes wait on that route.
+- The clock tree's insertion delay (330 to 550 ps against 300), whose spread
+  between the free registers and those behind the clock gates causes most
+  hold misses (review rows C1 and C4).
+- The static IR drop, 4.5% against 3%, over the whole macro row: the grid
+  has to be denser below M9, which needs the flow to run again from the grid.
+- The sign-off `rtl` check, which cannot pair 4,025 registers of wide data
+  arrays by name, and the cell count against the plan.
+- The open rows C1, C2, C4 and C5 of the review of the changed plan in
+  `doc/design_review.rst`, and the functional ECO's route and sign-off.
