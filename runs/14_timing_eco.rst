@@ -128,6 +128,67 @@ stopped when it passed 16 GB early in its first iteration, to keep the
 machine's memory for both. ``timing_eco.tcl`` now takes those guides off
 before it routes.
 
+``make timing_eco`` then ran that way with 8 threads and the machine to
+itself (commit 9c0d843). It routed only the changed nets, but its first
+iteration kept the pace and memory of a full route, and it counted the same
+number of violations:
+
+.. code-block:: text
+
+   timing ECO: guides taken off 152186 routed nets, 14803 nets to route
+   [INFO DRT-0157] Number of guides:     107095
+   [INFO DRT-0184] Done with 47735 vertical wires in 17 frboxes and 36703 horizontal wires in 4 frboxes.
+       Completing 10% with 0 violations.
+       elapsed time = 00:04:44, memory = 26141.49 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:08:51, memory = 43452.01 (MB).
+       Completing 30% with 2166278 violations.
+       elapsed time = 00:19:39, memory = 45824.51 (MB).
+
+The first iteration ended after 72 minutes with 5,544,221 violations, against
+51,647 for run 12's full route at the same point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of iteration 0
+     - Minutes
+     - Violations
+     - Memory
+   * - 30%
+     - 19.7
+     - 2,166,278
+     - 45.8 GB
+   * - 60%
+     - 39.8
+     - 3,460,210
+     - 44.3 GB
+   * - 90%
+     - 61.7
+     - 4,761,766
+     - 42.3 GB
+   * - 100%
+     - 72.1
+     - 5,544,221
+     - 41.8 GB
+
+The old guides were not the cause, then. The count grows with the share of
+the die done, so the violations lie all over it, not around the 7,737 new
+cells alone. After the iteration the router printed 306 lines such as
+``Error2: bp.y() >= ep.y()( 18945 46323 ) ( 18945 46323 )``, which name
+wire segments of zero length. Since the router laid only the changed nets,
+those segments come from the wires that stayed. The run was
+stopped before the router wrote its report of violation types, 5 minutes
+after the iteration ended, to land this work. The route has not been
+repeated.
+
+The ECO's edits therefore stand on no routed layout, and the sign-off
+figures of run 12 still hold. A router that reads a routed database in a
+new session does not keep its wires clean here. The next attempt holds the
+nets that stay as special wiring, in a session that starts from the DEF,
+so that the router sees them as fixed shapes, and routes only the changed
+nets.
+
 Sign-off beside the trial
 -------------------------
 

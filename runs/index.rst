@@ -153,11 +153,11 @@ standard cells, macros aside. Overflow is that of global routing.
      - n/a
    * - `14 timing ECO on the routed database <14_timing_eco.rst>`_
      - e64d2d6
-     - ECO edits and guides; its route stopped at half of the first iteration
+     - ECO edits and guides; two routes of the changed nets stopped in or after the first iteration
      - -30.5 (routed, before); -7.7 (edits, changed nets unrouted)
      - -0.26, -0.04
      - -124.1 (SS) and -119.9 (FF) before; 15.8 (SS) and -2.6 (FF) with the changed nets unrouted
      - n/a
-     - 2,165,800 (router, half of iteration 0)
+     - 5,544,221 (router, after iteration 0)
      - 169,197 (7,737 added)
      - not measured

@@ -104,7 +104,7 @@ Other targets: `make synth`, `floorplan`, `pdn`, `place` (each stage is reused
 when the content of its inputs is unchanged), `lint`, `model-test`,
 `function`, `mutants`, `check-floorplan`, `early`. Builds go to `build/`.
 `make final FINAL_FROM=fill` takes the final database from the filled route
-and skips the timing ECO, whose route does not yet finish (runs/14).
+and skips the timing ECO, whose route does not yet converge (runs/14).
 
 The functional ECO's RTL and bench changes are patches in `eco/`, so that the
 base sources stay frozen. `make eco-rtl` copies `rtl/` and `tb/` into the
@@ -135,12 +135,12 @@ eco-signoff` runs the sign-off on `signoff/elgon_gfpm_eco.toml`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- The timing ECO's route. The router, run in a session of its own on a
-  database that keeps the old guides of every net, went through the design
-  at the pace and memory of a full route and counted 2.2 million violations
-  by a third of its first iteration (runs/14), so it was laying every net
-  again over its old wires. It was stopped. Its setup, hold, slew, clock
-  slew, port buffer and SRAM lead fixes wait on that route.
+- The timing ECO's route. The router, run in a session of its own on the
+  edited database, keeps the pace and memory of a full route even when it
+  lays only the 14,803 changed nets, and ended its first iteration with 5.5
+  million violations all over the die (runs/14). It was stopped. The ECO's
+  setup, hold, slew, clock slew, port buffer and SRAM lead fixes wait on that
+  route. The next attempt holds the nets that stay as special wiring.
 - The clock tree's insertion delay (330 to 550 ps against 300), whose spread
   between the free registers and those behind the clock gates causes most
   hold misses (review rows C1 and C4).
