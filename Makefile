@@ -64,12 +64,13 @@ fill: route
 	$(call stage,fill,route,flow/$(DESIGN)/fill.tcl flow/$(DESIGN)/fillers.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/fill.tcl,$(BUILD_DIR)/fill.odb)
 
 # Timing ECO on the routed database: repairs and new guides (eco_repair), then the router on the
-# nets that changed, fill and extraction (timing_eco)
+# nets that changed, in a session of its own with the other nets held (eco_route.tcl), fill and
+# extraction (timing_eco)
 eco_repair: fill
 	$(call stage,eco_repair,fill,flow/$(DESIGN)/eco_repair.tcl flow/$(DESIGN)/fillers.tcl flow/lib/clock.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/eco_repair.tcl,$(BUILD_DIR)/eco_repair.odb)
 
 timing_eco: eco_repair
-	$(call stage,timing_eco,eco_repair,flow/$(DESIGN)/timing_eco.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/timing_eco.tcl,$(BUILD_DIR)/timing_eco.odb)
+	$(call stage,timing_eco,eco_repair,flow/$(DESIGN)/timing_eco.tcl flow/$(DESIGN)/eco_route.tcl flow/$(DESIGN)/eco_wires.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/timing_eco.tcl,$(BUILD_DIR)/timing_eco.odb)
 
 # The final database comes from the timing ECO, or from the stage named in FINAL_FROM (fill
 # skips the ECO, whose own detailed route needs a clean route to be short)

@@ -10,44 +10,112 @@ set ::clock_tree_built 1
 open_stage eco_repair
 set block [ord::get_db_block]
 
-# Take the guides off every net that keeps its wires. With a guide, the router lays a net again
-# over its old wires, at the cost and memory of a whole route (runs/14).
-set kept 0
-set to_route 0
+# The router runs in a session of its own (eco_route.tcl), from a DEF in which every net that keeps
+# its wires is held as special wiring. Routed here with the old wires as initial routing, the
+# first iteration ended with 5.5 million violations over the whole die (runs/14).
+set work $build_dir/eco_route
+file delete -force $work
+file mkdir $work
+
+# Cells that are new, moved or of another master than in the fill stage's database
+set fill_db [odb::dbDatabase_create]
+odb::read_db $fill_db $build_dir/fill.odb
+set fill_block [[$fill_db getChip] getBlock]
+set row_height 270
+set bucket 1000
+set new_cells 0
+set cell_boxes {}
+foreach inst [$block getInsts] {
+  set old [$fill_block findInst [$inst getName]]
+  if {$old ne "NULL" && [$old getLocation] eq [$inst getLocation] \
+      && [[$old getMaster] getName] eq [[$inst getMaster] getName]} continue
+  incr new_cells
+  set box [$inst getBBox]
+  set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+  for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+    for {set by [expr {$y1 / $row_height}]} {$by <= $y2 / $row_height} {incr by} {
+      dict lappend cell_boxes $bx,$by [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+odb::dbDatabase_destroy $fill_db
+puts "timing ECO: $new_cells cells new, moved or of another master"
+
+# Does a rectangle on M1, V1 or M2 touch one of those cells?
+proc touches_new_cell {x1 y1 x2 y2} {
+  global cell_boxes bucket row_height
+  for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+    for {set by [expr {$y1 / $row_height}]} {$by <= $y2 / $row_height} {incr by} {
+      if {![dict exists $cell_boxes $bx,$by]} continue
+      foreach box [dict get $cell_boxes $bx,$by] {
+        lassign $box cx1 cy1 cx2 cy2
+        if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+# Nets to route: those that eco_repair stripped, and those whose wires on M1, V1 or M2 lie over
+# a new, moved or resized cell, where they could block its pins. Every other routed net is held,
+# and loses its guides.
+set low_layers {M1 V1 M2}
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set stripped 0
+set released 0
+set held 0
+set route_file [open $work/route_nets.txt w]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    if {[llength [$net getGuides]] > 0} {
-      $net clearGuides
-      incr kept
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      puts $route_file [$net getName]
+      incr stripped
     }
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr to_route
+    continue
+  }
+  set over 0
+  $path_itr begin $wire
+  while {!$over && [$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {[[$via getBottomLayer] getName] ne "M1"} continue
+      } elseif {[[$shape getTechLayer] getName] ni $low_layers} continue
+      if {[touches_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} { set over 1; break }
+    }
+  }
+  if {$over} {
+    if {[llength [$net getGuides]] == 0} { error "timing ECO: net [$net getName] lies over a new cell and has no guide" }
+    puts $route_file [$net getName]
+    incr released
+  } else {
+    $net clearGuides
+    incr held
   }
 }
-puts "timing ECO: guides taken off $kept routed nets, $to_route nets to route"
+close $route_file
+puts "timing ECO: $stripped stripped nets and $released nets over new cells to route, $held nets held"
 
-# The router keeps the wires that stand and lays the nets that eco_repair stripped, along their
-# new guides. A pin with no access point (DRT-1231) on a net that was not touched has stopped such
-# a route before: then that net's wires go too, and the router runs again, at most three times.
-set tries 0
-while {1} {
-  incr tries
-  if {![catch {
-    detailed_route -output_drc $report_dir/timing_eco_drc.rpt \
-      -droute_end_iter 10 -drc_report_iter_step 1 -verbose 1
-  } message]} break
-  puts "timing ECO: detailed route stopped: $message"
-  if {$tries >= 3 || ![regexp {DRT-1231} $message]} { error $message }
-  set nets [regexp -all -inline {net\s+(\S+)} $message]
-  set stripped 0
-  foreach {match name} $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr stripped }
-  }
-  if {$stripped == 0} { error $message }
-  puts "timing ECO: took the wires off $stripped more nets, route again"
+write_def $work/eco.def
+write_guides $work/eco.guide
+set threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 8}]
+puts "timing ECO: routing in its own session with $threads threads, log in $work/route.log"
+if {[catch {exec env ECO_ROUTE_DIR=$work ECO_ROUTE_THREADS=$threads \
+      openroad -no_init -exit flow/elgon_gfpm/eco_route.tcl > $work/route.log 2>@1} message]} {
+  puts [exec tail -20 $work/route.log]
+  error "timing ECO: the router's session failed: $message"
 }
+puts [exec grep -E "eco route:|Number of violations|DRT-0199|DRT-0198" $work/route.log]
+
+# Lay the routed wires into this database
+source flow/elgon_gfpm/eco_wires.tcl
+puts "timing ECO: wires of [lay_wires $block $work/wires.txt] nets laid into the database"
 check_antennas -report_file $report_dir/timing_eco_antennas.rpt
 filler_placement $filler_cells
 global_connect
