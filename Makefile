@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn place clock_tree cts global_route route fill eco_repair timing_eco final views check-floorplan check-floorplan-selftest check-layout check-layout-selftest early signoff clean
+.PHONY: all synth floorplan pdn place clock_tree cts global_route route fill eco_repair timing_eco final views check-floorplan check-floorplan-selftest check-layout check-layout-selftest check-eco-wires check-eco-wires-selftest early signoff clean
 
 all: place
 
@@ -114,6 +114,13 @@ check-layout: final
 
 check-layout-selftest: final
 	$(call selftest,scripts/check_layout.tcl,check_layout)
+
+# The timing ECO's wire copy, on a sample of the eco_repair stage's routed nets
+check-eco-wires: eco_repair
+	$(OPENROAD) scripts/check_eco_wires.tcl
+
+check-eco-wires-selftest: eco_repair
+	$(call selftest,scripts/check_eco_wires.tcl,eco_wires)
 
 # Constraints and taps on the placed database
 early: place
