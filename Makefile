@@ -115,11 +115,11 @@ check-layout: final
 check-layout-selftest: final
 	$(call selftest,scripts/check_layout.tcl,check_layout)
 
-# The timing ECO's wire copy, on a sample of the eco_repair stage's routed nets
-check-eco-wires: eco_repair
+# The timing ECO's wire copy, on a sample of the timing ECO's routed nets
+check-eco-wires: timing_eco
 	$(OPENROAD) scripts/check_eco_wires.tcl
 
-check-eco-wires-selftest: eco_repair
+check-eco-wires-selftest: timing_eco
 	$(call selftest,scripts/check_eco_wires.tcl,eco_wires)
 
 # Constraints and taps on the placed database
@@ -133,7 +133,8 @@ early: place
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-PROJECT_CHECKS := check-layout check-layout-selftest scan-shift scan-shift-selftest x-check x-check-selftest
+PROJECT_CHECKS := check-layout check-layout-selftest scan-shift scan-shift-selftest x-check x-check-selftest \
+  check-eco-wires check-eco-wires-selftest
 PROJECT_CHECK_JOBS ?= 3
 signoff: final
 	@status=0; \

@@ -2,11 +2,11 @@
 # wires of a sample of routed nets as text, lay them back, and compare each net's shapes and
 # vias with those it had. With CHECK_CASE, a bad case edits the text before it is laid.
 # Usage: openroad -no_init -exit scripts/check_eco_wires.tcl (ECO_WIRES_DB picks the database,
-# the eco_repair stage's by default)
+# the timing_eco stage's by default, whose routed nets include the router's patches)
 
 source flow/elgon_gfpm/setup.tcl
 source flow/elgon_gfpm/eco_wires.tcl
-set db_file [expr {[info exists ::env(ECO_WIRES_DB)] ? $::env(ECO_WIRES_DB) : "$build_dir/eco_repair.odb"}]
+set db_file [expr {[info exists ::env(ECO_WIRES_DB)] ? $::env(ECO_WIRES_DB) : "$build_dir/timing_eco.odb"}]
 if {![file exists $db_file]} { puts "FAIL eco wires: no database $db_file"; exit 1 }
 read_db $db_file
 set block [ord::get_db_block]
