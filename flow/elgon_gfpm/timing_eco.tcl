@@ -14,7 +14,6 @@ set block [ord::get_db_block]
 # its wires is held as special wiring. Routed here with the old wires as initial routing, the
 # first iteration ended with 5.5 million violations over the whole die (runs/14).
 set work $build_dir/eco_route
-file delete -force $work
 file mkdir $work
 
 # Cells that are new, moved or of another master than in the fill stage's database
@@ -104,14 +103,28 @@ puts "timing ECO: $stripped stripped nets and $released nets over new cells to r
 
 write_def $work/eco.def
 write_guides $work/eco.guide
-set threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 8}]
-puts "timing ECO: routing in its own session with $threads threads, log in $work/route.log"
-if {[catch {exec env ECO_ROUTE_DIR=$work ECO_ROUTE_THREADS=$threads \
-      openroad -no_init -exit flow/elgon_gfpm/eco_route.tcl > $work/route.log 2>@1} message]} {
-  puts [exec tail -20 $work/route.log]
-  error "timing ECO: the router's session failed: $message"
+# The route is reused when its inputs are the same to the byte: the DEF, the guides, the list of
+# nets and the scripts of the router's session
+set route_inputs [list $work/eco.def $work/eco.guide $work/route_nets.txt flow/elgon_gfpm/eco_route.tcl \
+  flow/elgon_gfpm/eco_wires.tcl flow/elgon_gfpm/setup.tcl flow/lib/platform.tcl]
+set route_key [lindex [exec sh -c "sha256sum $route_inputs | sha256sum"] 0]
+if {[file exists $work/wires.txt] && [file exists $work/wires.key]
+    && [string trim [exec cat $work/wires.key]] eq $route_key} {
+  puts "timing ECO: the route of the same inputs is reused ($route_key)"
+} else {
+  file delete -force $work/wires.txt $work/wires.key
+  set threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 8}]
+  puts "timing ECO: routing in its own session with $threads threads, log in $work/route.log"
+  if {[catch {exec env ECO_ROUTE_DIR=$work ECO_ROUTE_THREADS=$threads \
+        openroad -no_init -exit flow/elgon_gfpm/eco_route.tcl > $work/route.log 2>@1} message]} {
+    puts [exec tail -20 $work/route.log]
+    error "timing ECO: the router's session failed: $message"
+  }
+  set file [open $work/wires.key w]
+  puts $file $route_key
+  close $file
 }
-puts [exec grep -E "eco route:|Number of violations|DRT-0199|DRT-0198" $work/route.log]
+puts [exec grep -E "eco route:|eco wires:|Number of violations" $work/route.log]
 
 # Lay the routed wires into this database
 source flow/elgon_gfpm/eco_wires.tcl
