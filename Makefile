@@ -115,7 +115,7 @@ check-layout: final
 check-layout-selftest: final
 	$(call selftest,scripts/check_layout.tcl,check_layout)
 
-# The timing ECO's wire copy, on a sample of the timing ECO's routed nets
+# The timing ECO's wire copy, on a sample of the nets that the timing ECO's router laid
 check-eco-wires: timing_eco
 	$(OPENROAD) scripts/check_eco_wires.tcl
 

@@ -1,12 +1,15 @@
 # Check the timing ECO's wire copy (flow/elgon_gfpm/eco_wires.tcl) on a routed database: write the
 # wires of a sample of routed nets as text, lay them back, and compare each net's shapes and
-# vias with those it had. With CHECK_CASE, a bad case edits the text before it is laid.
-# Usage: openroad -no_init -exit scripts/check_eco_wires.tcl (ECO_WIRES_DB picks the database,
-# the timing_eco stage's by default, whose routed nets include the router's patches)
+# vias with those it had, and the text written again with the text first written (patches, which
+# the shape iterator leaves out, are compared there). With CHECK_CASE, a bad case edits the
+# text before it is laid.
+# Usage: openroad -no_init -exit scripts/check_eco_wires.tcl (ECO_WIRES_DB picks the database; by
+# default the router's own database of the timing ECO, whose wires are as the router wrote them,
+# patches included; the extractor reorders the wires of the stage's database into branches)
 
 source flow/elgon_gfpm/setup.tcl
 source flow/elgon_gfpm/eco_wires.tcl
-set db_file [expr {[info exists ::env(ECO_WIRES_DB)] ? $::env(ECO_WIRES_DB) : "$build_dir/timing_eco.odb"}]
+set db_file [expr {[info exists ::env(ECO_WIRES_DB)] ? $::env(ECO_WIRES_DB) : "$build_dir/eco_route/routed.odb"}]
 if {![file exists $db_file]} { puts "FAIL eco wires: no database $db_file"; exit 1 }
 read_db $db_file
 set block [ord::get_db_block]
@@ -52,6 +55,7 @@ write_wires $block $names $work/wires.txt
 set file [open $work/wires.txt]
 set lines [split [string trimright [read $file] "\n"] "\n"]
 close $file
+set original $lines
 set kinds {}
 foreach line $lines { dict incr kinds [lindex $line 0] }
 if {[info exists ::env(CHECK_CASE)]} {
@@ -66,6 +70,14 @@ if {[catch {lay_wires $block $work/wires.txt} message]} {
   exit 1
 }
 set after [net_shapes $block $names]
+write_wires $block $names $work/wires_again.txt
+set file [open $work/wires_again.txt]
+set again [split [string trimright [read $file] "\n"] "\n"]
+close $file
+set changed_lines 0
+foreach line [lrange $original 0 end] other [lrange $again 0 end] {
+  if {$line ne $other} { incr changed_lines }
+}
 set count {}
 foreach shape $before { dict incr count $shape 1 }
 foreach shape $after { dict incr count $shape -1 }
@@ -75,8 +87,8 @@ dict for {shape n} $count {
   if {$n > 0} { incr lost $n } elseif {$n < 0} { incr gained [expr {-$n}] }
 }
 puts "check: [llength $names] nets, [llength $before] shapes and vias, lines: $kinds"
-if {$lost > 0 || $gained > 0} {
-  puts "FAIL eco wires: after the copy $lost shapes are missing and $gained are new, of [llength $before]"
+if {$lost > 0 || $gained > 0 || $changed_lines > 0} {
+  puts "FAIL eco wires: after the copy $lost shapes are missing and $gained are new, of [llength $before]; $changed_lines of [llength $original] lines read back differently"
   exit 1
 }
-puts "PASS eco wires: [llength $names] nets keep all [llength $before] shapes and vias through the copy"
+puts "PASS eco wires: [llength $names] nets keep all [llength $before] shapes and vias and all [llength $original] lines through the copy"
