@@ -129,12 +129,32 @@ puts [exec grep -E "eco route:|eco wires:|Number of violations" $work/route.log]
 # Lay the routed wires into this database
 source flow/elgon_gfpm/eco_wires.tcl
 puts "timing ECO: wires of [lay_wires $block $work/wires.txt] nets laid into the database"
+
+# The extractor reorders each wire of the database it reads and drops the router's patches, and
+# eco_repair extracted before it saved. The nets that kept their wires take them back from the
+# fill stage's database, patches included. (The router's session saw them without patches.)
+set routed {}
+set file [open $work/route_nets.txt]
+foreach name [split [string trim [read $file]] "\n"] { dict set routed $name 1 }
+close $file
+set kept {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $routed [$net getName]]} { lappend kept [$net getName] }
+}
+set fill_db [odb::dbDatabase_create]
+odb::read_db $fill_db $build_dir/fill.odb
+write_wires [[$fill_db getChip] getBlock] $kept $work/kept_wires.txt
+odb::dbDatabase_destroy $fill_db
+set patches [exec sh -c "grep -c '^rect' $work/kept_wires.txt || true"]
+puts "timing ECO: wires of [lay_wires $block $work/kept_wires.txt] kept nets laid again from the fill stage, with $patches patches"
 check_antennas -report_file $report_dir/timing_eco_antennas.rpt
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Time the result on its extracted wires, in the sign-off's func mode
+# Save before the extractor reorders the wires, then time the result on its extracted wires, in
+# the sign-off's func mode
+save_stage timing_eco
 extract_routed $build_dir/timing_eco.spef
 set ss [lindex [get_scenes SS] 0]
 set ff [lindex [get_scenes FF] 0]
@@ -142,6 +162,5 @@ puts [format "timing ECO routed: setup %.1f ps (TNS %.1f ps) at SS, hold %.1f ps
   [expr {[sta::worst_slack_scene $ss max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
   [expr {[sta::worst_slack_scene $ss min] * 1e12}] [expr {[sta::worst_slack_scene $ff min] * 1e12}] \
   [llength [$block getInsts]]]
-save_stage timing_eco
 tee -file $report_dir/timing_eco.timing.rpt -quiet { report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -format end }
 tee -append -file $report_dir/timing_eco.timing.rpt -quiet { report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -format end }
