@@ -235,7 +235,8 @@ Review of the changed plan
        (run record 14; the 96.7 ps of run record 12 was timed with no wire),
        and no hold miss at an SRAM pin is among the worst paths there. The
        timing ECO sets it to 102.9 ps at SS and 82.8 ps at FF before its
-       changed nets are routed.
+       changed nets are routed, and check-layout reads 111.8 ps at SS and
+       89.6 ps at FF once they are routed (run record 15).
    * - C3
      - A counter read across a core reset. The core's acknowledge toggle is
        forced to 0 on the edge where ``core_in_reset`` rises, and the two

@@ -81,30 +81,36 @@ above.
 `make signoff` rebuilds everything from a clean checkout to the GDS: the
 clock tree (`make clock_tree`, `cts`), global and detailed routing
 (`global_route`, `route`), the fillers (`fill`), the timing ECO on the routed
-database (`eco_repair` makes the edits and new guides, `timing_eco` routes the
-changed nets, fills and times the result), the final database, netlist and
+database (`eco_repair` makes the edits and new guides; `timing_eco` routes
+the changed nets in a router session of its own, `flow/elgon_gfpm/eco_route.tcl`,
+which reads a DEF with every other net held as special wiring, lays the
+routed wires back from text, fills and times the result), the final database, netlist and
 GDS (`final`) and the hand-off views (`views`: LEF, Liberty and SPEF at SS and
 FF, netlist and SDC). It runs the whole sign-off in both modes and, beside
 it, the project's own checks:
 `check-layout` (utilization of the placeable area, SLVT share and the SRAM
 clock lead), `scan-shift` (a pattern flushed through all sixteen chains of the
-final netlist in Verilator) and `x-check` (no control output unknown after
+final netlist in Verilator), `x-check` (no control output unknown after
 reset, in Icarus, on the synthesized netlist, because Icarus 13 cannot
-elaborate the RTL), each with a selftest that shows it failing on its bad
-cases. The port skew and the clock-pin slew at TT are judged by the sign-off
+elaborate the RTL) and `check-eco-wires` (the timing ECO's copy of routed
+wires as text gives back every shape, via and patch), each with a selftest
+that shows it failing on its bad cases. The port skew and the clock-pin slew at TT are judged by the sign-off
 command's `clocks` check, so the project has no script of its own for them.
 It takes hours: the detailed route alone ran 3 hours 33 minutes with eight
 threads and peaked at 46.5 GB of memory, and the sign-off run 1 hour 50 minutes with
-12 jobs (runs/12), so run it alone on the machine. Every routed figure of the
+12 jobs (runs/12); the timing ECO's route took 1 hour 55 minutes and 44.9 GB
+(runs/15). Run it alone on the machine. Every routed figure of the
 flow comes from the extracted wires, written as SPEF and read back at each
-corner (`flow/lib/parasitics.tcl`). `SIGNOFF_JOBS` sets the
+corner (`flow/lib/parasitics.tcl`). The extractor reorders the wires of the
+database it reads and drops the router's patches, so a stage saves its
+database before it extracts. `SIGNOFF_JOBS` sets the
 sign-off run's jobs and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place` (each stage is reused
 when the content of its inputs is unchanged), `lint`, `model-test`,
 `function`, `mutants`, `check-floorplan`, `early`. Builds go to `build/`.
 `make final FINAL_FROM=fill` takes the final database from the filled route
-and skips the timing ECO, whose route does not yet converge (runs/14).
+and skips the timing ECO.
 
 The functional ECO's RTL and bench changes are patches in `eco/`, so that the
 base sources stay frozen. `make eco-rtl` copies `rtl/` and `tb/` into the
