@@ -183,6 +183,65 @@ the DEF after the kept wires are laid again. That stage ran after the
 sign-off run below had started, and the final database of this run was not
 built again.
 
+Sign-off run
+------------
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` ran whole on this
+run's final database (before the patch fix above), from 22:07 to VERDICT_TIME,
+with the project's checks and the views beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - PASS
+     - lock, size, design, structure, equiv, coverage, grid, bench (12/12),
+       gatesim (16/16), mutants, crossings, placement, macros, power,
+       parasitics, corners
+   * - N/A
+     - antenna (no rules in the kit), frozen, rebuilt
+   * - OPEN (every miss under a row of ``signoff/pending``)
+     - slack: setup -43.8 ps at SS, 26 endpoints, the RX read address into
+       the west macros as in run 12; hold -13.8 ps at SS, -44.5 ps at TT and
+       -64.7 ps at FF, 9, 51 and 106 endpoints (run 12: -124.1, -123.4 and
+       -119.9 ps, up to 1,500). ir: 4.55% on VDD and 4.23% on VSS.
+       rtl: 4 of 6, as in run 12.
+   * - FAIL
+     - electrical: every slew and port-buffer item passes, and the check
+       fails only because the two pending rows for them had to be removed
+       (they are now). drc 2 of 9 and lvs 5 of 7, listed below. CLOCKS_ROW
+
+The drc and lvs misses, with the tool's lines:
+
+.. code-block:: text
+
+   fail gds/wires: 35 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 9.225 um, ...
+   fail rule/V1.M2.EN.2: 37899 of 'enclosure of V1 by M2 on one side : 5nm'
+   fail rule/M3.S.6: 3008 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+   fail rule/M2.S.6: 870 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+   fail rule/V1.S.3: 23 of 'Min. corner-to-corner spacing between two V1 instances'
+   fail rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm'
+   fail rule/M2.S.2: 1 of 'Min. spacing between two M2' edges, when one edge is > 36 nm : 25nm'
+   fail shorts: 1 shorts: _055792_ to net3452
+
+The enclosure and corner rules are what the lost patches give (run 12's GDS,
+with its patches, passed drc). The 35 missing wires are where the GDS writer
+joined short-edged path ends of the reordered wires. The short is one of the
+router's 10 violations. The drc and lvs pending rows were written while the
+run was going, after those two checks had ended, so they count from the
+next run. The flow's own timing of the same wires (setup -104.2 ps at
+``client_rx_tdata``) differs from the sign-off's (-43.8 ps); the sign-off
+reads the client data paths with the margin that the flow misses, which has
+not been traced.
+
+The project's checks beside it: check-layout passes utilization (63.5%) and
+SLVT (1.0%) and fails the SRAM clock lead (111.8 ps at SS, 89.6 ps at FF,
+window 100 to 110 ps at SS); scan-shift passes on all 16 chains; x-check
+passes; check-eco-wires passes on 4,259 nets of ``timing_eco.odb`` (this run
+took its sample there, where the extractor had left no patch; it now samples
+the router's own database); every selftest's bad cases fail.
+
 Layout
 ------
 

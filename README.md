@@ -10,19 +10,20 @@ delineator, an extractor and a cut-through RX FIFO. A 32-bit register port on
 its own clock holds the enables, the payload type, the counters and the
 interrupt.
 
-![Routed layout of run 12: M2 to M4 wiring over the logic band, the macro row along the south edge](runs/route.png)
+![Routed layout of run 15, after the timing ECO: M2 to M5 wiring over the logic band, the macro row along the south edge](runs/route15.png)
 
-The block is **not signed off**. It is routed with no router violation, on
-the floorplan's 482.2 x 110.4 um die, and the whole sign-off run on that
-layout (runs/12) passes DRC, LVS, equivalence, crossings, the bench on both
-netlists, coverage and mutants. It fails setup by 30.5 ps into the RX macros'
-address, hold by up to 124 ps on scan hops into gated clock leaves, 17 data
-and 15 clock pins' slew, three port buffers, the 3% IR drop (4.5%) and the
-netlist-to-RTL check, whose register names synthesis loses. Each miss is
-listed in `signoff/pending`. The timing ECO that repairs setup, hold, slew,
-the port buffers and the SRAM clock lead is scripted (runs/14), but the
-router has not yet laid its changes, so the sign-off figures are still those
-of the filled route.
+The block is **not signed off**. The timing ECO on the routed database has
+now been routed (runs/15): its 25,023 changed and neighbouring nets were laid
+in a router session of their own, with every other net held as special
+wiring, to 10 router violations. The whole `make signoff` ran on that layout.
+Against run 12's layout, hold improved from -119.9 to -64.7 ps at FF (106
+endpoints, was 1,500), the slew and port-buffer misses are gone, and setup
+is -43.8 ps at SS into the RX macros' address (was -30.5 ps). DRC and LVS
+fail on this run's GDS: the extractor had dropped the router's patches from
+the database before the GDS was written (fixed in the flow since, not yet
+rebuilt), and one of the router's 10 violations is a short. IR drop (4.5%
+against 3%), 15 clock pins' slew at TT and the netlist-to-RTL check's
+register names are still open. Each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,24 +36,24 @@ of the filled route.
 | Core clock at SS, placed, with scan, OCV and uncertainty | WNS better than -44 ps | -33.0 ps, TNS -0.38 ns | runs/07, 6fc3f84 | met |
 | Core clock at SS after the clock tree | slack not negative | -40.0 ps (pin at the east end), -26.2 ps (pin at the middle) | runs/09 4f6acd5, runs/10 1a70505 | open |
 | Core clock at SS after global route | slack not negative | -40.8 ps (reset inputs), -33.6 ps (TX queue into the encapsulator), -11.7 ps | runs/09, runs/10, runs/11 | open |
-| Core clock at SS, routed | slack not negative | -30.5 ps, 30 endpoints (RX read address into the west macros; the SRAM view is typical only) | sign-off `slack`, runs/12, 1daddf4 | open |
-| Hold | slack not negative | -62.0 ps and -41.4 ps at FF after the clock tree; -122.6 ps at global route; routed: -124.1 ps at SS, -119.9 ps at FF (1,500 endpoints) | runs/09, runs/10, runs/11, sign-off `slack` in runs/12 | open |
+| Core clock at SS, routed | slack not negative | -30.5 ps, 30 endpoints (RX read address into the west macros; the SRAM view is typical only); -43.8 ps, 26 endpoints, after the timing ECO | sign-off `slack`, runs/12 1daddf4, runs/15 | open |
+| Hold | slack not negative | -62.0 ps and -41.4 ps at FF after the clock tree; -122.6 ps at global route; routed: -124.1 ps at SS, -119.9 ps at FF (1,500 endpoints); after the timing ECO -13.8 ps at SS, -64.7 ps at FF (106 endpoints) | runs/09, runs/10, runs/11, sign-off `slack` in runs/12 and runs/15 | open |
 | Clock insertion delay at SS | under 300 ps | 392 to 620 ps, 330 to 550 ps with the pin at the middle | runs/09, runs/10 | open |
-| SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps after the clock tree with the pin at the middle, 129.8 ps on the routed wires; 102.9 ps after the timing ECO's edits, not yet routed | runs/09, runs/10, runs/14 | open |
+| SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps after the clock tree with the pin at the middle, 129.8 ps on the routed wires; 111.8 ps at SS (89.6 ps at FF) after the timing ECO, routed | runs/09, runs/10, runs/14, `check-layout` in runs/15 | open |
 | Global route | no overflow | no overflow, 1,492,307 um with half of M2 left to pin access | runs/11 | met |
 | Cell count | about 50,000 (plan) | 134,052 synthesized, 142,460 placed, 161,464 at global route | runs/10 | over the plan, within the size bar |
-| Utilization of the placeable area | 48% at start, at most 65% | 57.3% placed, 61.3% routed (fillers aside) | runs/10, `check-layout` in runs/12 | met |
+| Utilization of the placeable area | 48% at start, at most 65% | 57.3% placed, 61.3% routed, 63.5% after the timing ECO (fillers aside) | runs/10, `check-layout` in runs/12 and runs/15 | met |
 | Outline | about 4.5:1, east-west | 482.2 x 110.4 um die (4.4:1) | runs/09, runs/10 | met |
 | Pins | client west, framer east, the rest north, none south | as specified | CI floorplan check | met |
 | Scan | sixteen chains, one on `reg_clk` | 15 x 1,944 or 1,945 flops on `core_clk`, 99 on `reg_clk` | runs/09, runs/10 | met, chains longer than the plan's 1,000 |
-| SLVT share | at most 28% | 1.0% of the logic cells, routed | `check-layout` in runs/12 | met |
+| SLVT share | at most 28% | 1.0% of the logic cells, routed, also after the timing ECO | `check-layout` in runs/12 and runs/15 | met |
 | Crossings, structure, equivalence, size, macros | every item passes | crossings 9/9, structure 7/7, equiv 6/6, size 2/2, macros 7/7 on the routed layout | sign-off, runs/12 | met |
 | Netlist against the RTL | every item passes | rtl 4 of 6: 4,758 next states and 592 macro inputs differ, where 4,025 RTL registers have no partner by name | sign-off `rtl`, runs/12 | open |
 | Constraints, taps, port budgets | no failing item | SIGNOFF PARTIAL, nothing failing (sdc 23/23, constrained 19/19, exceptions 3/3, placement 2/2) | `make early` on runs/10's placement, 1a70505 | met before routing |
-| Detailed route | no violation | 0 after the router's seventh iteration (3 h 33 min, 8 threads, 46.5 GB) | runs/12 | met |
-| DRC, LVS, grid, power, gate simulation | every item passes | drc 3/3, lvs 7/7, grid 7/7, power 4/4, gatesim 16/16 | sign-off, runs/12 | met |
-| Static IR drop | at most 3% | 4.54% on VDD, 4.22% on VSS, at the RX macros | sign-off `ir`, runs/12 | open |
-| Slew and port buffers | every item passes | 17 data pins over 320 ps at SS; 15 clock pins over 60 ps at TT; 3 inputs without a port buffer | sign-off `electrical` and `clocks`, runs/12 | open |
+| Detailed route | no violation | 0 after the router's seventh iteration (3 h 33 min, 8 threads, 46.5 GB); the timing ECO's route of 25,023 nets left 10 (1 h 40 min after pin access, 44.9 GB) | runs/12, runs/15 | open |
+| DRC, LVS, grid, power, gate simulation | every item passes | drc 3/3, lvs 7/7, grid 7/7, power 4/4, gatesim 16/16 in runs/12; after the timing ECO drc 2/9 (the GDS lost the router's patches; 35 wires missing) and lvs 5/7 (one short, the same 35 wires), grid, power and gatesim pass | sign-off, runs/12, runs/15 | open |
+| Static IR drop | at most 3% | 4.54% on VDD, 4.22% on VSS, at the RX macros; 4.55% and 4.23% after the timing ECO | sign-off `ir`, runs/12, runs/15 | open |
+| Slew and port buffers | every item passes | 17 data pins over 320 ps at SS; 15 clock pins over 60 ps at TT; 3 inputs without a port buffer (runs/12); after the timing ECO every slew and port-buffer item of `electrical` passes; clock pins CLOCKS | sign-off `electrical` and `clocks`, runs/12, runs/15 | open |
 | Scan shift and reset checks | pass | 16 chains shift on the routed netlist; every control output known after reset | `scan-shift`, `x-check`, runs/12 | met |
 | Functional ECO | signed off like the base | RTL and bench patches in `eco/`; 7 cells gate the RX word rule; the layout script has run through global route on the base's final database, not yet through detailed route | `make eco-hold`, bench run eco_hold, runs/13 | open |
 
@@ -141,18 +142,27 @@ eco-signoff` runs the sign-off on `signoff/elgon_gfpm_eco.toml`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- The timing ECO's route. The router, run in a session of its own on the
-  edited database, keeps the pace and memory of a full route even when it
-  lays only the 14,803 changed nets, and ended its first iteration with 5.5
-  million violations all over the die (runs/14). It was stopped. The ECO's
-  setup, hold, slew, clock slew, port buffer and SRAM lead fixes wait on that
-  route. The next attempt holds the nets that stay as special wiring.
+- The timing ECO's last violations (runs/15): the router left 10 between
+  routed nets and nets held as special wiring, one of them a short, and the
+  router's session saw the held nets without their patches. The next round
+  routes the held nets that the router's report names, and writes the DEF
+  after the kept wires are laid again. The final database and GDS have to be
+  built again from the patched `timing_eco` stage before drc and lvs can
+  pass.
+- Setup (-43.8 ps into the RX macros' address) and hold (-64.7 ps at FF, 106
+  endpoints into the TX banks' holding registers) after the timing ECO, and
+  the flow's own -104.2 ps at the client RX data registers, which the
+  sign-off does not see and which has not been traced.
 - The clock tree's insertion delay (330 to 550 ps against 300), whose spread
   between the free registers and those behind the clock gates causes most
-  hold misses (review rows C1 and C4).
+  hold misses (review rows C1 and C4), and the SRAM clock lead (111.8 ps at
+  SS against 100 to 110).
 - The static IR drop, 4.5% against 3%, over the whole macro row: the grid
   has to be denser below M9, which needs the flow to run again from the grid.
 - The sign-off `rtl` check, which cannot pair 4,025 registers of wide data
   arrays by name, and the cell count against the plan.
 - The open rows C1, C2, C4 and C5 of the review of the changed plan in
   `doc/design_review.rst`, and the functional ECO's route and sign-off.
+- `lay_wires` in `flow/elgon_gfpm/eco_wires.tcl` trusts the order of its
+  text: a file whose first line is not a net stopped OpenROAD with a
+  segmentation fault in a trial. It reads only what `write_wires` wrote.
