@@ -187,8 +187,11 @@ Sign-off run
 ------------
 
 ``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` ran whole on this
-run's final database (before the patch fix above), from 22:07 to VERDICT_TIME,
-with the project's checks and the views beside it.
+run's final database (before the patch fix above), from 22:07, with the
+project's checks and the views beside it. Every check had reported by 00:59
+but ``routing``, which was still routing its sample tiles at 01:09, three
+hours in, when this record was written to land the work. That run has no
+verdict line, and ``runs/signoff.csv`` was not renewed.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +213,13 @@ with the project's checks and the views beside it.
    * - FAIL
      - electrical: every slew and port-buffer item passes, and the check
        fails only because the two pending rows for them had to be removed
-       (they are now). drc 2 of 9 and lvs 5 of 7, listed below. CLOCKS_ROW
+       (they are now). drc 2 of 9 and lvs 5 of 7, listed below.
+   * - OPEN, continued
+     - clocks 14 of 16: 3 of 29,309 clock pins over 60 ps at TT, worst
+       61.5 ps at ``txr_data[45]`` (run 12: 15 pins, worst 120 ps).
+       exceptions 3/3, constrained 19/19 and sdc 23/23 pass.
+   * - not reported
+     - routing (still running)
 
 The drc and lvs misses, with the tool's lines:
 

@@ -163,11 +163,11 @@ standard cells, macros aside. Overflow is that of global routing.
      - not measured
    * - `15 timing ECO routed with the kept nets held <15_eco_route.rst>`_
      - 5c27c3c, 1742987
-     - ECO route of 25,023 nets, fill, final, whole sign-off run
+     - ECO route of 25,023 nets, fill, final, sign-off run (all checks but routing)
      - -104.2
      - -7.83
      - -32.7 (SS), -64.7 (FF)
      - n/a
      - 10 (router); sign-off drc fails (the GDS lost the router's patches)
      - 169,197 and 466,773 fillers
-     - CELLAREA
+     - not measured

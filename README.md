@@ -15,7 +15,9 @@ interrupt.
 The block is **not signed off**. The timing ECO on the routed database has
 now been routed (runs/15): its 25,023 changed and neighbouring nets were laid
 in a router session of their own, with every other net held as special
-wiring, to 10 router violations. The whole `make signoff` ran on that layout.
+wiring, to 10 router violations. `make signoff` ran on that layout, and
+every check reported except `routing`, still running after three hours when
+this was written.
 Against run 12's layout, hold improved from -119.9 to -64.7 ps at FF (106
 endpoints, was 1,500), the slew and port-buffer misses are gone, and setup
 is -43.8 ps at SS into the RX macros' address (was -30.5 ps). DRC and LVS
@@ -53,7 +55,7 @@ register names are still open. Each miss is listed in `signoff/pending`.
 | Detailed route | no violation | 0 after the router's seventh iteration (3 h 33 min, 8 threads, 46.5 GB); the timing ECO's route of 25,023 nets left 10 (1 h 40 min after pin access, 44.9 GB) | runs/12, runs/15 | open |
 | DRC, LVS, grid, power, gate simulation | every item passes | drc 3/3, lvs 7/7, grid 7/7, power 4/4, gatesim 16/16 in runs/12; after the timing ECO drc 2/9 (the GDS lost the router's patches; 35 wires missing) and lvs 5/7 (one short, the same 35 wires), grid, power and gatesim pass | sign-off, runs/12, runs/15 | open |
 | Static IR drop | at most 3% | 4.54% on VDD, 4.22% on VSS, at the RX macros; 4.55% and 4.23% after the timing ECO | sign-off `ir`, runs/12, runs/15 | open |
-| Slew and port buffers | every item passes | 17 data pins over 320 ps at SS; 15 clock pins over 60 ps at TT; 3 inputs without a port buffer (runs/12); after the timing ECO every slew and port-buffer item of `electrical` passes; clock pins CLOCKS | sign-off `electrical` and `clocks`, runs/12, runs/15 | open |
+| Slew and port buffers | every item passes | 17 data pins over 320 ps at SS; 15 clock pins over 60 ps at TT; 3 inputs without a port buffer (runs/12); after the timing ECO every slew and port-buffer item of `electrical` passes, and 3 clock pins exceed 60 ps at TT (worst 61.5 ps) | sign-off `electrical` and `clocks`, runs/12, runs/15 | open |
 | Scan shift and reset checks | pass | 16 chains shift on the routed netlist; every control output known after reset | `scan-shift`, `x-check`, runs/12 | met |
 | Functional ECO | signed off like the base | RTL and bench patches in `eco/`; 7 cells gate the RX word rule; the layout script has run through global route on the base's final database, not yet through detailed route | `make eco-hold`, bench run eco_hold, runs/13 | open |
 
