@@ -9,6 +9,7 @@
 
 source flow/elgon_gfpm/setup.tcl
 source flow/elgon_gfpm/eco_wires.tcl
+source flow/elgon_gfpm/eco_wires_check.tcl
 set db_file [expr {[info exists ::env(ECO_WIRES_DB)] ? $::env(ECO_WIRES_DB) : "$build_dir/eco_route/routed.odb"}]
 if {![file exists $db_file]} { puts "FAIL eco wires: no database $db_file"; exit 1 }
 read_db $db_file
@@ -64,6 +65,11 @@ if {[info exists ::env(CHECK_CASE)]} {
   set file [open $work/wires.txt w]
   puts $file [join $lines "\n"]
   close $file
+}
+# The stage reads each text through before it lays it (flow/elgon_gfpm/eco_wires_check.tcl)
+if {[catch {check_wire_text [ord::get_db_tech] $work/wires.txt} message]} {
+  puts "FAIL eco wires: the text check stopped the copy: $message"
+  exit 1
 }
 if {[catch {lay_wires $block $work/wires.txt} message]} {
   puts "FAIL eco wires: the copy stopped: $message"
