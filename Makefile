@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn place clock_tree cts global_route route fill eco_repair timing_eco final views check-floorplan check-floorplan-selftest check-layout check-layout-selftest check-eco-wires check-eco-wires-selftest early signoff clean
+.PHONY: all synth floorplan pdn place clock_tree cts global_route route fill eco_repair timing_eco closure_eco final views check-floorplan check-floorplan-selftest check-layout check-layout-selftest check-eco-wires check-eco-wires-selftest early signoff clean
 
 all: place
 
@@ -64,16 +64,24 @@ fill: route
 	$(call stage,fill,route,flow/$(DESIGN)/fill.tcl flow/$(DESIGN)/fillers.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/fill.tcl,$(BUILD_DIR)/fill.odb)
 
 # Timing ECO on the routed database: repairs and new guides (eco_repair), then the router on the
-# nets that changed, in a session of its own with the other nets held (eco_route.tcl), fill and
-# extraction (timing_eco)
+# nets that changed, in a session of its own with the other nets held (eco_route.tcl), a second
+# session that checks every wire and routes again the nets that its markers name (eco_fix.tcl),
+# fill and extraction (timing_eco)
 eco_repair: fill
 	$(call stage,eco_repair,fill,flow/$(DESIGN)/eco_repair.tcl flow/$(DESIGN)/fillers.tcl flow/lib/clock.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/eco_repair.tcl,$(BUILD_DIR)/eco_repair.odb)
 
 timing_eco: eco_repair
-	$(call stage,timing_eco,eco_repair,flow/$(DESIGN)/timing_eco.tcl flow/$(DESIGN)/eco_route.tcl flow/$(DESIGN)/eco_wires.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/timing_eco.tcl,$(BUILD_DIR)/timing_eco.odb)
+	$(call stage,timing_eco,eco_repair,flow/$(DESIGN)/timing_eco.tcl flow/$(DESIGN)/eco_route.tcl flow/$(DESIGN)/eco_fix.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_wires.tcl flow/$(DESIGN)/eco_wires_check.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/timing_eco.tcl,$(BUILD_DIR)/timing_eco.odb)
 
-# The final database comes from the timing ECO, or from the stage named in FINAL_FROM (fill
-# skips the ECO, whose own detailed route needs a clean route to be short)
+# Closure ECO on the timing ECO's routed database: delay cells at the hold misses that remain on
+# its extracted wires, routed with every other net held, together with each net that the
+# router's checker marks (eco_fix.tcl)
+closure_eco: timing_eco
+	$(call stage,closure_eco,timing_eco,flow/$(DESIGN)/closure_eco.tcl flow/$(DESIGN)/eco_fix.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_wires.tcl flow/$(DESIGN)/eco_wires_check.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/closure_eco.tcl,$(BUILD_DIR)/closure_eco.odb)
+
+# The final database comes from the timing ECO, or from the stage named in FINAL_FROM:
+# closure_eco adds the closure ECO, which has not yet been signed off; fill skips both ECOs,
+# whose own detailed routes need a clean route to be short
 FINAL_FROM ?= timing_eco
 final: $(FINAL_FROM)
 	$(call stage,final,$(FINAL_FROM),flow/$(DESIGN)/final.tcl flow/lib/layout_image.py flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/$(DESIGN)/final.tcl,$(BUILD_DIR)/final.gds)

@@ -128,7 +128,13 @@ puts [exec grep -E "eco route:|eco wires:|Number of violations" $work/route.log]
 
 # Lay the routed wires into this database
 source flow/elgon_gfpm/eco_wires.tcl
-puts "timing ECO: wires of [lay_wires $block $work/wires.txt] nets laid into the database"
+source flow/elgon_gfpm/eco_wires_check.tcl
+# Each text is read through before any of it is laid
+proc lay_checked_wires {block file_name} {
+  check_wire_text [[$block getDataBase] getTech] $file_name
+  return [lay_wires $block $file_name]
+}
+puts "timing ECO: wires of [lay_checked_wires $block $work/wires.txt] nets laid into the database"
 
 # The extractor reorders each wire of the database it reads and drops the router's patches, and
 # eco_repair extracted before it saved. The nets that kept their wires take them back from the
@@ -146,7 +152,34 @@ odb::read_db $fill_db $build_dir/fill.odb
 write_wires [[$fill_db getChip] getBlock] $kept $work/kept_wires.txt
 odb::dbDatabase_destroy $fill_db
 set patches [exec sh -c "grep -c '^rect' $work/kept_wires.txt || true"]
-puts "timing ECO: wires of [lay_wires $block $work/kept_wires.txt] kept nets laid again from the fill stage, with $patches patches"
+puts "timing ECO: wires of [lay_checked_wires $block $work/kept_wires.txt] kept nets laid again from the fill stage, with $patches patches"
+
+# The router's second session (eco_fix.tcl) checks every wire, patches included, and routes again
+# each signal net that a marker names, with every other net held. Its route is reused when its
+# inputs are the same to the byte. The closure ECO's session hands over no net here.
+file delete -force $work/fix_extra_nets.txt $work/fix_extra.guide $work/all.guide
+write_def $work/fix.def
+set fix_inputs [list $work/fix.def flow/elgon_gfpm/eco_fix.tcl flow/elgon_gfpm/eco_guides.tcl flow/elgon_gfpm/eco_wires.tcl \
+  flow/elgon_gfpm/setup.tcl flow/lib/platform.tcl]
+set fix_key [lindex [exec sh -c "sha256sum $fix_inputs | sha256sum"] 0]
+if {[file exists $work/fix_wires.txt] && [file exists $work/fix.key]
+    && [string trim [exec cat $work/fix.key]] eq $fix_key} {
+  puts "timing ECO: the second route of the same inputs is reused ($fix_key)"
+} else {
+  file delete -force $work/fix_wires.txt $work/fix.key
+  set threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 8}]
+  puts "timing ECO: checking and routing again in a second session with $threads threads, log in $work/fix.log"
+  if {[catch {exec env ECO_ROUTE_DIR=$work ECO_ROUTE_THREADS=$threads \
+        openroad -no_init -exit flow/elgon_gfpm/eco_fix.tcl > $work/fix.log 2>@1} message]} {
+    puts [exec tail -20 $work/fix.log]
+    error "timing ECO: the router's second session failed: $message"
+  }
+  set file [open $work/fix.key w]
+  puts $file $fix_key
+  close $file
+}
+puts [exec grep -E "eco fix:|Number of violations" $work/fix.log]
+puts "timing ECO: wires of [lay_checked_wires $block $work/fix_wires.txt] nets laid from the second route"
 check_antennas -report_file $report_dir/timing_eco_antennas.rpt
 filler_placement $filler_cells
 global_connect
