@@ -171,3 +171,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - 10 (router); sign-off drc fails (the GDS lost the router's patches)
      - 169,197 and 466,773 fillers
      - not measured
+   * - `16 patched final, whole sign-off, second router session, closure ECO <16_closure_eco.rst>`_
+     - c20ab8b (final), 7193d03
+     - whole sign-off run of the patched final; second router session and final; closure ECO stopped in pin access
+     - -43.8 (sign-off, whole run); -38.7 (flow, after the second session)
+     - -0.35; -0.37
+     - -64.7 (FF, sign-off); -66.4 (FF, flow, after the second session)
+     - n/a
+     - 1,517 router markers and 140 DRC markers (whole run); 64 DRC markers and 11 shorts after the second session
+     - 169,197 and 466,773 fillers
+     - 23,309

@@ -10,22 +10,24 @@ delineator, an extractor and a cut-through RX FIFO. A 32-bit register port on
 its own clock holds the enables, the payload type, the counters and the
 interrupt.
 
-![Routed layout of run 15, after the timing ECO: M2 to M5 wiring over the logic band, the macro row along the south edge](runs/route15.png)
+![Routed layout of run 16, after the timing ECO and its second router session: M2 to M4 wiring over the logic band, the macro row along the south edge](runs/route16.png)
 
-The block is **not signed off**. The timing ECO on the routed database has
-now been routed (runs/15): its 25,023 changed and neighbouring nets were laid
-in a router session of their own, with every other net held as special
-wiring, to 10 router violations. `make signoff` ran on that layout, and
-every check reported except `routing`, still running after three hours when
-this was written.
-Against run 12's layout, hold improved from -119.9 to -64.7 ps at FF (106
-endpoints, was 1,500), the slew and port-buffer misses are gone, and setup
-is -43.8 ps at SS into the RX macros' address (was -30.5 ps). DRC and LVS
-fail on this run's GDS: the extractor had dropped the router's patches from
-the database before the GDS was written (fixed in the flow since, not yet
-rebuilt), and one of the router's 10 violations is a short. IR drop (4.5%
-against 3%), 15 clock pins' slew at TT and the netlist-to-RTL check's
-register names are still open. Each miss is listed in `signoff/pending`.
+The block is **not signed off**. `make signoff` has now run whole in both
+modes on the routed, filled and ECO-repaired layout (runs/16): SIGNOFF FAIL,
+with 21 checks passed, routing, drc and lvs failed, and rtl, ir, slack and
+clocks open on the pending list. The routed die is 482.22 x 110.43 um
+(53,252 um2), with 23,309 um2 of standard cells and 11,236 um2 of macros
+(68.3% of the core). Setup is -43.8 ps at SS into the RX macros' address,
+hold -64.7 ps at FF on 106 endpoints, the static IR drop 4.55% against 3%,
+and 3 clock pins exceed 60 ps of slew at TT. The layout's wires break the
+router's own rules in 1,517 places, with 4 shorts in the GDS: the timing
+ECO's router does not judge its wires against the nets that it holds as
+special wiring. The timing ECO now ends with a second router session that
+checks every wire and routes the marked nets again; on its layout DRC fell
+from 140 to 64 markers and LVS finds 11 shorts (runs/16). The closure ECO
+for the last setup and hold misses is written; its run was stopped during
+the router's pin access.
+Each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,8 +40,8 @@ register names are still open. Each miss is listed in `signoff/pending`.
 | Core clock at SS, placed, with scan, OCV and uncertainty | WNS better than -44 ps | -33.0 ps, TNS -0.38 ns | runs/07, 6fc3f84 | met |
 | Core clock at SS after the clock tree | slack not negative | -40.0 ps (pin at the east end), -26.2 ps (pin at the middle) | runs/09 4f6acd5, runs/10 1a70505 | open |
 | Core clock at SS after global route | slack not negative | -40.8 ps (reset inputs), -33.6 ps (TX queue into the encapsulator), -11.7 ps | runs/09, runs/10, runs/11 | open |
-| Core clock at SS, routed | slack not negative | -30.5 ps, 30 endpoints (RX read address into the west macros; the SRAM view is typical only); -43.8 ps, 26 endpoints, after the timing ECO | sign-off `slack`, runs/12 1daddf4, runs/15 | open |
-| Hold | slack not negative | -62.0 ps and -41.4 ps at FF after the clock tree; -122.6 ps at global route; routed: -124.1 ps at SS, -119.9 ps at FF (1,500 endpoints); after the timing ECO -13.8 ps at SS, -64.7 ps at FF (106 endpoints) | runs/09, runs/10, runs/11, sign-off `slack` in runs/12 and runs/15 | open |
+| Core clock at SS, routed | slack not negative | -30.5 ps, 30 endpoints (RX read address into the west macros; the SRAM view is typical only); -43.8 ps, 26 endpoints, after the timing ECO (runs/15, and the whole run of runs/16) | sign-off `slack`, runs/12 1daddf4, runs/15, runs/16 | open |
+| Hold | slack not negative | -62.0 ps and -41.4 ps at FF after the clock tree; -122.6 ps at global route; routed: -124.1 ps at SS, -119.9 ps at FF (1,500 endpoints); after the timing ECO -13.8 ps at SS, -44.5 ps at TT, -64.7 ps at FF (106 endpoints), also in the whole run of runs/16 | runs/09, runs/10, runs/11, sign-off `slack` in runs/12, runs/15 and runs/16 | open |
 | Clock insertion delay at SS | under 300 ps | 392 to 620 ps, 330 to 550 ps with the pin at the middle | runs/09, runs/10 | open |
 | SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps after the clock tree with the pin at the middle, 129.8 ps on the routed wires; 111.8 ps at SS (89.6 ps at FF) after the timing ECO, routed | runs/09, runs/10, runs/14, `check-layout` in runs/15 | open |
 | Global route | no overflow | no overflow, 1,492,307 um with half of M2 left to pin access | runs/11 | met |
@@ -52,11 +54,12 @@ register names are still open. Each miss is listed in `signoff/pending`.
 | Crossings, structure, equivalence, size, macros | every item passes | crossings 9/9, structure 7/7, equiv 6/6, size 2/2, macros 7/7 on the routed layout | sign-off, runs/12 | met |
 | Netlist against the RTL | every item passes | rtl 4 of 6: 4,758 next states and 592 macro inputs differ, where 4,025 RTL registers have no partner by name | sign-off `rtl`, runs/12 | open |
 | Constraints, taps, port budgets | no failing item | SIGNOFF PARTIAL, nothing failing (sdc 23/23, constrained 19/19, exceptions 3/3, placement 2/2) | `make early` on runs/10's placement, 1a70505 | met before routing |
-| Detailed route | no violation | 0 after the router's seventh iteration (3 h 33 min, 8 threads, 46.5 GB); the timing ECO's route of 25,023 nets left 10 (1 h 40 min after pin access, 44.9 GB) | runs/12, runs/15 | open |
-| DRC, LVS, grid, power, gate simulation | every item passes | drc 3/3, lvs 7/7, grid 7/7, power 4/4, gatesim 16/16 in runs/12; after the timing ECO drc 2/9 (the GDS lost the router's patches; 35 wires missing) and lvs 5/7 (one short, the same 35 wires), grid, power and gatesim pass | sign-off, runs/12, runs/15 | open |
-| Static IR drop | at most 3% | 4.54% on VDD, 4.22% on VSS, at the RX macros; 4.55% and 4.23% after the timing ECO | sign-off `ir`, runs/12, runs/15 | open |
+| Detailed route | no violation | 0 after the router's seventh iteration (3 h 33 min, 8 threads, 46.5 GB); the timing ECO's route of 25,023 nets left 10 by its own count (1 h 40 min after pin access, 44.9 GB); the sign-off's checker then finds 1,517 markers and 5 shorts on the whole layout; the second router session took 2,296 markers on 1,615 nets to 63 by its own count, and left 785 new ones beside the held nets | runs/12, runs/15, runs/16 | open |
+| DRC, LVS, grid, power, gate simulation | every item passes | drc 3/3, lvs 7/7, grid 7/7, power 4/4, gatesim 16/16 in runs/12; after the timing ECO drc 2/9 (the GDS lost the router's patches; 35 wires missing) and lvs 5/7 (one short, the same 35 wires); with the patches drc 140 markers (M4.S.2 120) and 4 shorts; after the second router session drc 64 (M4.S.2 58, M5.S.2 4, M2.S.6 2) and 11 shorts; grid, power and gatesim pass | sign-off, runs/12, runs/15, runs/16 | open |
+| Static IR drop | at most 3% | 4.54% on VDD, 4.22% on VSS, at the RX macros; 4.55% and 4.23% after the timing ECO | sign-off `ir`, runs/12, runs/15, runs/16 | open |
 | Slew and port buffers | every item passes | 17 data pins over 320 ps at SS; 15 clock pins over 60 ps at TT; 3 inputs without a port buffer (runs/12); after the timing ECO every slew and port-buffer item of `electrical` passes, and 3 clock pins exceed 60 ps at TT (worst 61.5 ps) | sign-off `electrical` and `clocks`, runs/12, runs/15 | open |
 | Scan shift and reset checks | pass | 16 chains shift on the routed netlist; every control output known after reset | `scan-shift`, `x-check`, runs/12 | met |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc and lvs fail; rtl, ir, slack and clocks open (13,195 s, 8 jobs) | `make signoff`, runs/16 | open |
 | Functional ECO | signed off like the base | RTL and bench patches in `eco/`; 7 cells gate the RX word rule; the layout script has run through global route on the base's final database, not yet through detailed route | `make eco-hold`, bench run eco_hold, runs/13 | open |
 
 ## Building and testing
@@ -87,9 +90,12 @@ clock tree (`make clock_tree`, `cts`), global and detailed routing
 database (`eco_repair` makes the edits and new guides; `timing_eco` routes
 the changed nets in a router session of its own, `flow/elgon_gfpm/eco_route.tcl`,
 which reads a DEF with every other net held as special wiring, lays the
-routed wires back from text, fills and times the result), the final database, netlist and
-GDS (`final`) and the hand-off views (`views`: LEF, Liberty and SPEF at SS and
-FF, netlist and SDC). It runs the whole sign-off in both modes and, beside
+routed wires back from text, then runs a second router session,
+`flow/elgon_gfpm/eco_fix.tcl`, that checks every laid wire with the router's
+checker and routes again each net that a marker names, fills and times the
+result), the final database, netlist and GDS (`final`) and the hand-off views
+(`views`: LEF, Liberty and SPEF at SS and FF, netlist and SDC). Each wire text
+is read through (`flow/elgon_gfpm/eco_wires_check.tcl`) before it is laid. It runs the whole sign-off in both modes and, beside
 it, the project's own checks:
 `check-layout` (utilization of the placeable area, SLVT share and the SRAM
 clock lead), `scan-shift` (a pattern flushed through all sixteen chains of the
@@ -100,9 +106,11 @@ wires as text gives back every shape, via and patch), each with a selftest
 that shows it failing on its bad cases. The port skew and the clock-pin slew at TT are judged by the sign-off
 command's `clocks` check, so the project has no script of its own for them.
 It takes hours: the detailed route alone ran 3 hours 33 minutes with eight
-threads and peaked at 46.5 GB of memory, and the sign-off run 1 hour 50 minutes with
-12 jobs (runs/12); the timing ECO's route took 1 hour 55 minutes and 44.9 GB
-(runs/15). Run it alone on the machine. Every routed figure of the
+threads and peaked at 46.5 GB of memory, and the whole sign-off run 3 hours 40
+minutes with 8 jobs, its `routing` check last (runs/16); the timing ECO's
+first route took 1 hour 55 minutes and 44.9 GB (runs/15), and its second
+session, with 4 threads, 24 minutes of checking and 2 hours 35 minutes of
+routing at 18.8 GB (runs/16). Run it alone on the machine. Every routed figure of the
 flow comes from the extracted wires, written as SPEF and read back at each
 corner (`flow/lib/parasitics.tcl`). The extractor reorders the wires of the
 database it reads and drops the router's patches, so a stage saves its
@@ -113,7 +121,11 @@ Other targets: `make synth`, `floorplan`, `pdn`, `place` (each stage is reused
 when the content of its inputs is unchanged), `lint`, `model-test`,
 `function`, `mutants`, `check-floorplan`, `early`. Builds go to `build/`.
 `make final FINAL_FROM=fill` takes the final database from the filled route
-and skips the timing ECO.
+and skips the timing ECO. `make closure_eco` runs the closure ECO on the timing
+ECO's database (delay cells at the hold misses that remain, Vt swaps and
+larger cells for setup, routed by the same second session), and `make final
+FINAL_FROM=closure_eco` takes the final database from it; it has not yet been
+signed off, so the default final database is the timing ECO's.
 
 The functional ECO's RTL and bench changes are patches in `eco/`, so that the
 base sources stay frozen. `make eco-rtl` copies `rtl/` and `tb/` into the
@@ -144,27 +156,30 @@ eco-signoff` runs the sign-off on `signoff/elgon_gfpm_eco.toml`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- The timing ECO's last violations (runs/15): the router left 10 between
-  routed nets and nets held as special wiring, one of them a short, and the
-  router's session saw the held nets without their patches. The next round
-  routes the held nets that the router's report names, and writes the DEF
-  after the kept wires are laid again. The final database and GDS have to be
-  built again from the patched `timing_eco` stage before drc and lvs can
-  pass.
-- Setup (-43.8 ps into the RX macros' address) and hold (-64.7 ps at FF, 106
-  endpoints into the TX banks' holding registers) after the timing ECO, and
-  the flow's own -104.2 ps at the client RX data registers, which the
-  sign-off does not see and which has not been traced.
+- The timing ECO's routers hold every other net as special wiring, and do
+  not judge their wires against it by the end-of-line and corner rules. The
+  whole sign-off run found 1,517 such markers and 4 shorts in the GDS. The
+  second router session routes the marked nets again, which took DRC from
+  140 to 64 markers but left 11 shorts and 785 new markers beside the held
+  nets (runs/16). Next: hold the kept nets as regular wires, now that they
+  carry their patches, or repeat the round until the checker is clean.
+- Setup (-43.8 ps into the RX macros' address, whose path is SLVT already)
+  and hold (-64.7 ps at FF, 106 endpoints into the TX banks' holding
+  registers). The closure ECO (`make closure_eco`) swaps 44 cells' Vt,
+  resizes 2 and puts 1,471 delay cells in front of 1,379 endpoints; its
+  router session was stopped during pin access to leave the machine to the
+  sign-off, so it has no routed or signed figure yet.
+- `eco_repair` and `timing_eco` read the SDC before any parasitics, so their
+  port budgets count from a pin that the routed wires put 160 ps late; their
+  reports read -104.2 ps where the sign-off reads -43.8. `final` and
+  `closure_eco` read the SDC after the SPEF and agree with the sign-off.
 - The clock tree's insertion delay (330 to 550 ps against 300), whose spread
   between the free registers and those behind the clock gates causes most
   hold misses (review rows C1 and C4), and the SRAM clock lead (111.8 ps at
   SS against 100 to 110).
-- The static IR drop, 4.5% against 3%, over the whole macro row: the grid
+- The static IR drop, 4.55% against 3%, over the whole macro row: the grid
   has to be denser below M9, which needs the flow to run again from the grid.
 - The sign-off `rtl` check, which cannot pair 4,025 registers of wide data
   arrays by name, and the cell count against the plan.
 - The open rows C1, C2, C4 and C5 of the review of the changed plan in
   `doc/design_review.rst`, and the functional ECO's route and sign-off.
-- `lay_wires` in `flow/elgon_gfpm/eco_wires.tcl` trusts the order of its
-  text: a file whose first line is not a net stopped OpenROAD with a
-  segmentation fault in a trial. It reads only what `write_wires` wrote.
