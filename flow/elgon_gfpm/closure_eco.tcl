@@ -71,6 +71,11 @@ foreach inst [$block getInsts] {
 # insert_buffer stops on a floating point exception unless the detailed placer has run in the
 # session; on the placement as it stands it moves nothing
 detailed_placement
+# Without the global router's incremental mode, the first cell that the resizer swapped stopped
+# OpenROAD (signal 11 in grt::GlobalRouter::addDirtyNet, from dbInst::swapMaster), as the
+# timing ECO's first part avoids. Its guides are not used: the changed nets get guides from
+# their own wires below.
+global_route -start_incremental
 
 # Setup: Vt swaps and larger cells only. A swap between Vt flavours keeps the cell's pins and
 # its wires; a larger cell loses the wires of its nets, which are routed again below.
@@ -160,6 +165,7 @@ detailed_placement
 foreach item $unlocked { lassign $item inst status; $inst setPlacementStatus $status }
 check_placement -verbose
 global_connect
+global_route -end_incremental
 
 # The nets whose pins changed lose their wires. Their guides come from those wires and their
 # cells (flow/elgon_gfpm/eco_guides.tcl), since no global route has seen the new cells.
