@@ -199,7 +199,15 @@ the shorts rose from 4 to 11. Each short lies between a net that the session
 routed and a net it held, which its router may not move; its own last report
 counted 21 shorts among its 63 violations.
 
-ROUTING
+The same run's ``routing`` check and a run of ``slack`` and ``clocks``
+(``--out build/signoff/fix16t``) had not ended when this record was written;
+the router's checker runs strip by strip, about six minutes a strip. The
+flow's own timing of this layout, with the SDC read after the SPEF (which
+gave the sign-off's figures on the layout before), is setup -38.7 ps (TNS
+-374.7 ps) at SS and hold -66.4 ps at FF (``final.timing.rpt``).
+``make check-layout`` on it: utilization 63.5% and SLVT 1.0% pass; the SRAM
+lead is 117.3 ps at SS against 100 to 110 ps (111.8 ps before the second
+session, whose reroutes include clock nets).
 
 The closure ECO
 ---------------
@@ -227,6 +235,10 @@ ECO's database, reads its SPEF and then the SDC, and repairs what remains:
 The session was stopped during pin access (70,000 of 87,719 groups), to
 leave the machine to the sign-off run above. The closure ECO has no routed
 figure yet, and ``make final`` still takes the timing ECO's database.
+Its hold section repeats the 50 lines of ``eco_repair.tcl``'s (the
+``duplicates`` tool lists the pair), and its router call repeats
+``timing_eco.tcl``'s. A shared file would change ``eco_repair``'s inputs
+and rebuild the timing ECO, so the two wait for its next run.
 
 The wire texts
 --------------

@@ -43,7 +43,7 @@ Each miss is listed in `signoff/pending`.
 | Core clock at SS, routed | slack not negative | -30.5 ps, 30 endpoints (RX read address into the west macros; the SRAM view is typical only); -43.8 ps, 26 endpoints, after the timing ECO (runs/15, and the whole run of runs/16) | sign-off `slack`, runs/12 1daddf4, runs/15, runs/16 | open |
 | Hold | slack not negative | -62.0 ps and -41.4 ps at FF after the clock tree; -122.6 ps at global route; routed: -124.1 ps at SS, -119.9 ps at FF (1,500 endpoints); after the timing ECO -13.8 ps at SS, -44.5 ps at TT, -64.7 ps at FF (106 endpoints), also in the whole run of runs/16 | runs/09, runs/10, runs/11, sign-off `slack` in runs/12, runs/15 and runs/16 | open |
 | Clock insertion delay at SS | under 300 ps | 392 to 620 ps, 330 to 550 ps with the pin at the middle | runs/09, runs/10 | open |
-| SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps after the clock tree with the pin at the middle, 129.8 ps on the routed wires; 111.8 ps at SS (89.6 ps at FF) after the timing ECO, routed | runs/09, runs/10, runs/14, `check-layout` in runs/15 | open |
+| SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps after the clock tree with the pin at the middle, 129.8 ps on the routed wires; 111.8 ps at SS (89.6 ps at FF) after the timing ECO, routed; 117.3 ps at SS after its second router session | runs/09, runs/10, runs/14, `check-layout` in runs/15 and runs/16 | open |
 | Global route | no overflow | no overflow, 1,492,307 um with half of M2 left to pin access | runs/11 | met |
 | Cell count | about 50,000 (plan) | 134,052 synthesized, 142,460 placed, 161,464 at global route | runs/10 | over the plan, within the size bar |
 | Utilization of the placeable area | 48% at start, at most 65% | 57.3% placed, 61.3% routed, 63.5% after the timing ECO (fillers aside) | runs/10, `check-layout` in runs/12 and runs/15 | met |
@@ -175,7 +175,7 @@ The list with figures is in `signoff/pending`. The main ones:
   `closure_eco` read the SDC after the SPEF and agree with the sign-off.
 - The clock tree's insertion delay (330 to 550 ps against 300), whose spread
   between the free registers and those behind the clock gates causes most
-  hold misses (review rows C1 and C4), and the SRAM clock lead (111.8 ps at
+  hold misses (review rows C1 and C4), and the SRAM clock lead (117.3 ps at
   SS against 100 to 110).
 - The static IR drop, 4.55% against 3%, over the whole macro row: the grid
   has to be denser below M9, which needs the flow to run again from the grid.
