@@ -205,9 +205,12 @@ the router's checker runs strip by strip, about six minutes a strip. The
 flow's own timing of this layout, with the SDC read after the SPEF (which
 gave the sign-off's figures on the layout before), is setup -38.7 ps (TNS
 -374.7 ps) at SS and hold -66.4 ps at FF (``final.timing.rpt``).
-The timing run had written its shift-mode reports at SS and TT by then:
-setup +418.6 and +520.9 ps, hold -15.1 ps at SS and -46.0 ps at TT (on the
-layout before, -13.8 and -44.5 ps in both modes).
+The timing run had written these reports by then (the worst slack of each
+report, before the check's verdict): func mode setup -38.7 ps at SS (from
+``head_valid``, as before) and +217.0 ps at FF, hold -15.1 ps at SS and
+-66.4 ps at FF; shift mode hold -15.1 ps at SS and -46.0 ps at TT (on the
+layout before: setup -43.8 ps, hold -13.8, -44.5 and -64.7 ps). They equal
+the flow's figures with the SDC read after the SPEF.
 ``make check-layout`` on it: utilization 63.5% and SLVT 1.0% pass; the SRAM
 lead is 117.3 ps at SS against 100 to 110 ps (111.8 ps before the second
 session, whose reroutes include clock nets).
