@@ -14,9 +14,30 @@ foreach cell $platform_dont_use { lappend dont_use_args -dont_use $cell }
 # Read cells and macros as black boxes
 foreach file $liberty_files { read_liberty -lib $file }
 foreach macro $macro_cells { read_liberty -lib [platform_macro_liberty $macro] }
+design -save cells
 
-# Elaborate the RTL flat
+# List the arrays that Yosys infers as memories. Yosys merges memory words into wide words
+# before it maps them to flops, and mapping them before the merge takes gigabytes on the RX
+# frame queue. The netlist is therefore elaborated without memories, and each array bit is
+# renamed after its word below.
 read_slang --top $design {*}$::env(RTL_FILES)
+hierarchy -top $design
+yosys proc
+flatten
+memory_collect
+set memories {}
+foreach cell [split [string trim [tee -q -s result.string select -list t:\$mem_v2]] "\n"] {
+  set cell [join [lrange [split $cell /] 1 end] /]
+  set name [string range [rtlil::get_param -string $design $cell MEMID] 1 end]
+  set size [rtlil::get_param -int $design $cell SIZE]
+  set width [rtlil::get_param -int $design $cell WIDTH]
+  set offset [rtlil::get_param -int $design $cell OFFSET]
+  lappend memories $name $size $width $offset [rtlil::get_attr -string $design $cell src]
+}
+design -load cells
+
+# Elaborate the RTL flat, with arrays as plain registers
+read_slang --no-implicit-memories --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # Keep the clock gates of the RTL
@@ -24,17 +45,52 @@ select -set icg t:ICG*
 setattr -set keep 1 @icg
 select -clear
 
-# Map generic logic
-synth -top $design -flatten -noabc
+# Split registers into nets of one bit. Otherwise wreduce narrows a register whose upper bits
+# are unused, and a register left with one bit loses its index.
+yosys proc
+flatten
+splitnets t:\$*dff* %co
+
+# Map generic logic without recoding state machines, so that state registers keep their bits
+synth -top $design -flatten -noabc -nofsm
 chformal -remove
-opt -purge
+opt
 
-# Name each register after the signal it holds
-splitnets
-yosys rename -wire t:\$*dff* t:\$*DFF*
+# Name each flop after the register bit that it holds, and hide its own net. The port or signal
+# that the flop drives then names the net, so that no buffer is needed at a port.
+yosys rename -wire -move-to-cell t:\$*DFF*
+yosys rename -hide t:\$*DFF* %co w:* %i
+opt_clean -purge
 
-# Record the synchronizer flops, which stay out of the scan chains. They are found by their
-# source file, because renaming gives the last stage the name of the signal that it drives.
+# Rename array bits after their word and bit. An array of [N] words is flattened with word 0
+# in the top bits. Any other first dimension stops the run, so that no flop gets a wrong name.
+set flops {}
+foreach cell [split [string trim [tee -q -s result.string select -list t:\$*DFF*]] "\n"] {
+  dict set flops [join [lrange [split $cell /] 1 end] /] 1
+}
+set renames {}
+foreach {name size width offset src} $memories {
+  regexp {^(.*):(\d+)\.(\d+)} $src -> source line column
+  set file [open $source]
+  set declaration [string range [lindex [split [read $file] "\n"] [expr {$line - 1}]] [expr {$column - 1}] end]
+  close $file
+  if {![regexp {^\w+\s*\[[^]:]+\]} $declaration]} {
+    error "synth: $name ($src) is not declared as an array of \[N\] words"
+  }
+  for {set flat 0} {$flat < $size * $width} {incr flat} {
+    if {![dict exists $flops "$name\[$flat\]"]} continue
+    set word [expr {$offset + $size - 1 - $flat / $width}]
+    set bit [expr {$width == 1 ? "" : "\[[expr {$flat % $width}]\]"}]
+    lappend renames "$name\[$flat\]" "$name\[$word\]$bit"
+  }
+}
+yosys cd $design
+foreach {old new} $renames { yosys rename $old "$new.renaming" }
+foreach {old new} $renames { yosys rename "$new.renaming" $new }
+yosys cd ..
+puts "synth: [expr {[llength $renames] / 2}] array flops renamed after their word"
+
+# Record the synchronizer flops, which stay out of the scan chains, by their source file
 set synchronizers {}
 foreach module $synchronizer_modules {
   foreach cell [split [string trim [tee -q -s result.string select -list t:\$*DFF* a:src=*/$module.sv:* %i]] "\n"] {
