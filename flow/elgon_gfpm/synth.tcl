@@ -51,10 +51,15 @@ yosys proc
 flatten
 splitnets t:\$*dff* %co
 
+# Keep equal registers apart while generic logic is mapped. opt_merge would fold copies that
+# the RTL keeps on purpose, such as the core reset retimed beside each unit, into one flop.
+setattr -set keep 1 t:\$*dff*
+
 # Map generic logic without recoding state machines, so that state registers keep their bits
 synth -top $design -flatten -noabc -nofsm
 chformal -remove
 opt
+setattr -unset keep t:\$*DFF*
 
 # Name each flop after the register bit that it holds, and hide its own net. The port or signal
 # that the flop drives then names the net, so that no buffer is needed at a port.
