@@ -363,6 +363,25 @@ matches the FIFO's capacity in 64-byte frames, so the queue does not fill
 before the macros do for Ethernet traffic. The egress drives the client port
 from a skid register.
 
+The read enable ``read_go`` is one gate behind registers. Its word rule,
+``head_valid ? (stored_words != 0) : (stored_words > 1)``, and the credit
+count's term ``credits != 0`` are computed from the next values of those
+registers and the frame queue's next ``head_valid``, and registered as
+``words_ready`` and ``credits_left``. ``read_go`` is then ``(credits_left |
+out_credit) & words_ready``, the same value in the same cycle as before, and
+``out_credit`` comes from the egress's registers. Each of the four macro
+columns keeps its own copy of both flags (``g_column[m].words_ready_copy``
+and ``credits_left_copy``) and makes its own copy of ``read_go``, so that the
+enable's last gates and wires stand beside that column's macros. Each copy is
+a one-bit register of its own, because synthesis folds equal bits of one
+register, and synthesis keeps equal registers apart. Assertions check that
+each flag equals the rule that it stands for and that every copy equals the
+shared flag. ``out_credit`` still reaches every column from the egress at the
+west end, through one AND gate behind two registers. Run 16 showed why: on
+the routed layout the read enable ran from ``head_valid`` through the word
+rule and one shared address select to all eight RX macros, and missed setup
+at SS by 43.8 ps.
+
 FIFO banks
 ----------
 
@@ -378,6 +397,11 @@ that are already in the macros. An assertion checks that a write never
 arrives while the holding register is full. The macro model gives unknown
 read data after a cycle without ``ce``, and a read during a write returns the
 old word, so the FIFO control uses read data only from a cycle that read.
+Each column decides its macros' enables and addresses, and the load enable
+of its two holding-register clock gates, from its own copy of the read enable
+(``rd_en_column``). The holding register's state follows the shared one
+(``rd_en``), and an assertion checks that they are equal. The TX
+FIFO gives every column the same enable.
 
 
 Rates
@@ -789,7 +813,8 @@ block and the counters between them at the centre of the north edge. The east
 end holds the encapsulator and the gearbox in the north part of the band, and
 the realign unit, the delineator and the extractor in the south part beside
 the framer pins. The RX read control is kept compact and close to the RX
-macros for the functional ECO. Cells stay out of the pin channels, which are
+macros for the functional ECO; only its two registered read flags are copied
+into each macro column. Cells stay out of the pin channels, which are
 kept for routing, because rows under 14 um wide beside a macro get no tap.
 Routing uses M1 to M7, and M5 to M7 pass over the macros.
 
@@ -950,10 +975,14 @@ which copies ``rtl/`` and ``tb/`` into the build folder, applies each
 ``eco/rtl_*.patch`` and ``eco/tb_*.patch`` to its copy without fuzz, and lints
 the patched RTL like the base.
 
-The patch adds one term to the bank read enable ``read_go``. The first word of
-a frame is read only while ``start_ok`` is high. The credit rule and the rule
-that word k waits for word k + 1 or the queue entry are those of the base
-revision and apply to every word.
+The patch adds one term to the word rule, which the base registers one cycle
+ahead as ``words_ready`` and its column copies. The first word of a frame is
+read only while ``start_ok`` is high. The patch computes ``start_ok`` from the
+next values of ``frame_word``, ``head_valid`` and ``stored_words`` as
+``start_ok_next`` and ANDs it into ``words_ready_next``, so that every copy of
+the flag, and so ``read_go`` and every use of it, carries the term. The credit
+rule and the rule that word k waits for word k + 1 or the queue entry are
+those of the base revision and apply to every word.
 
 .. list-table::
    :header-rows: 1
@@ -966,9 +995,18 @@ revision and apply to every word.
      - 1
      - New. High when ``frame_word`` is not 0, when ``head_valid`` is high, or
        when ``stored_words`` is at least ``START_WORDS`` (12).
-   * - ``read_go``
+   * - ``start_ok_next``
      - 1
-     - The base read enable, ANDed with ``start_ok``.
+     - New. ``start_ok`` computed from ``frame_word_next``,
+       ``head_valid_next`` and ``stored_next``.
+   * - ``frame_word_next``
+     - 11
+     - New. The next value of ``frame_word``, which the register now takes
+       in every cycle.
+   * - ``words_ready_next``
+     - 1
+     - The base's next word rule, ANDed with ``start_ok_next``. The
+       assertion on ``words_ready`` includes ``start_ok``.
 
 The count of stored frames that the ECO needs is already in the base
 revision. The RX frame queue counts the frames whose end is stored and whose
@@ -990,6 +1028,15 @@ fails, because the base reads a frame's first word once its second is stored.
 
 Gate in the netlist
 -------------------
+
+This section describes the planner as it was run on the earlier base
+netlists, in which the word rule was a net behind ``head_valid``,
+``stored_words`` and ``credits`` (run record 13). The base now registers the
+word rule as ``words_ready`` and its four column copies, so the gate point is
+the net that feeds those five registers, and ``start_ok_next`` is built from
+the next-state nets of ``frame_word``, ``head_valid`` and ``stored_words``.
+The planner has not been changed for that yet, and has not been run on the
+new base netlist.
 
 The netlists have no net named ``read_go``, so the gate point is found by
 function. ``scripts/eco_read_gate.py`` takes the 16 registers that the read

@@ -1,6 +1,8 @@
 // FIFO macro banks
 
-module fifo_banks (
+module fifo_banks
+  import gfpm_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -9,6 +11,7 @@ module fifo_banks (
   input  logic [255:0] wr_data,
   input  logic         wr_drop,
   input  logic         rd_en,
+  input  logic [FIFO_COLUMNS-1:0] rd_en_column,
   input  logic [8:0]   rd_addr,
   output logic         rd_valid,
   output logic [255:0] rd_data
@@ -30,10 +33,8 @@ module fifo_banks (
 
   // Schedule writes around the read
   logic [1:0] hold_write;
-  logic [1:0] new_write;
 
   assign hold_write = hold_bank & ~bank_read & ~{2{wr_drop}};
-  assign new_write = new_bank & ~bank_read;
   assign hold_load = |(new_bank & bank_read);
 
   always_ff @(posedge clk) begin
@@ -56,19 +57,19 @@ module fifo_banks (
   // written in the next cycle and a new word never finds the register full.
   assert property (@(posedge clk) disable iff (rst) (hold_bank & ~hold_write & ~{2{wr_drop}}) == 2'b00);
 
-  // macro controls per bank
-  logic [1:0] bank_ce;
-  logic [1:0] bank_we;
+  // write address of each bank
   logic [7:0] bank_waddr [2];
-  logic [7:0] bank_addr [2];
-
-  assign bank_we = hold_write | new_write;
-  assign bank_ce = bank_read | bank_we;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign bank_waddr[b] = hold_bank[b] ? hold_addr : wr_addr[8:1];
-    assign bank_addr[b] = bank_read[b] ? rd_addr[8:1] : bank_waddr[b];
   end
+
+  // Each column drives its own macros' enables and addresses from its own
+  // copy of the read enable, rd_en_column, which equals rd_en in every cycle.
+  // The read enable arrives late, and one copy per column keeps its last gates
+  // and wires beside the column's macros. The shared state above follows
+  // rd_en.
+  assert property (@(posedge clk) disable iff (rst) rd_en_column == {FIFO_COLUMNS{rd_en}});
 
   // read cycle flags
   logic read_pending;
@@ -100,7 +101,12 @@ module fifo_banks (
   assign hold_valid = |hold_bank;
 
   // macro columns, an even and an odd macro each
-  for (genvar m = 0; m < 4; m++) begin : g_column
+  for (genvar m = 0; m < FIFO_COLUMNS; m++) begin : g_column
+    logic [1:0]  column_read;
+    logic        column_hold_load;
+    logic [1:0]  column_we;
+    logic [1:0]  column_ce;
+    logic [7:0]  column_addr [2];
     logic [63:0] even_wdata;
     logic [63:0] odd_wdata;
     logic [63:0] even_rdata;
@@ -115,7 +121,7 @@ module fifo_banks (
 
       clock_gate u_hold_gate (
         .clk         (clk),
-        .enable      (hold_load),
+        .enable      (column_hold_load),
         .test_enable (scan_en),
         .gclk        (hold_clk)
       );
@@ -129,20 +135,33 @@ module fifo_banks (
       assign odd_wdata[h*32 +: 32] = (hold_valid && hold_odd) ? hold_data : wr_data[m*64 + h*32 +: 32];
     end
 
+    // the macro controls: each bank is read, or writes the held word or else
+    // the new word, as bank_read and hold_write above, by this column's read
+    // enable
+    assign column_read[0] = rd_en_column[m] & !rd_addr[0];
+    assign column_read[1] = rd_en_column[m] & rd_addr[0];
+    assign column_we = (hold_bank & ~column_read & ~{2{wr_drop}}) | (new_bank & ~column_read);
+    assign column_ce = column_read | column_we;
+    assign column_hold_load = |(new_bank & column_read);
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      assign column_addr[b] = column_read[b] ? rd_addr[8:1] : bank_waddr[b];
+    end
+
     sram_256x64 u_even (
       .clk   (clk),
-      .ce    (bank_ce[0]),
-      .we    (bank_we[0]),
-      .addr  (bank_addr[0]),
+      .ce    (column_ce[0]),
+      .we    (column_we[0]),
+      .addr  (column_addr[0]),
       .wdata (even_wdata),
       .rdata (even_rdata)
     );
 
     sram_256x64 u_odd (
       .clk   (clk),
-      .ce    (bank_ce[1]),
-      .we    (bank_we[1]),
-      .addr  (bank_addr[1]),
+      .ce    (column_ce[1]),
+      .we    (column_we[1]),
+      .addr  (column_addr[1]),
       .wdata (odd_wdata),
       .rdata (odd_rdata)
     );
@@ -152,7 +171,7 @@ module fifo_banks (
       if (rst) begin
         read_parity <= 1'b0;
       end else begin
-        read_parity <= read_parity ^ rd_en;
+        read_parity <= read_parity ^ rd_en_column[m];
       end
     end
 

@@ -12,6 +12,7 @@ module frame_queue #(
   input  logic                   push_error,
   input  logic                   pop,
   output logic                   head_valid,
+  output logic                   head_valid_next,
   output logic [BYTES_WIDTH-1:0] head_bytes,
   output logic                   head_error
 );
@@ -43,14 +44,20 @@ module frame_queue #(
 
   assign take = pop & head_valid;
 
+  // The head's next state is an output too, so that a reader can register
+  // decisions that depend on it one cycle ahead. It is low in reset.
+  assign head_valid_next = !rst && ((count != '0 && !(take && count == 1)) || push);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
-      head_valid <= 1'b0;
     end else begin
       count <= count + push - take;
-      head_valid <= (count != '0 && !(take && count == 1)) || push;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head_valid <= head_valid_next;
   end
 
   // The head register copies the oldest entry, which stays in the store until

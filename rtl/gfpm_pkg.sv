@@ -12,6 +12,9 @@ package gfpm_pkg;
   localparam int TX_QUEUE_DEPTH = 64;
   localparam int RX_QUEUE_DEPTH = 256;
 
+  // macro columns of each FIFO, an even and an odd macro each
+  localparam int FIFO_COLUMNS = 4;
+
   // pipeline registers on each long FIFO write bus and its credit return
   localparam int BUS_STAGES = 2;
 

@@ -106,6 +106,7 @@ module rx_fifo (
   end
 
   logic        head_valid;
+  logic        head_valid_next;
   logic [15:0] head_bytes;
   logic        head_error;
   logic        pop;
@@ -122,6 +123,7 @@ module rx_fifo (
     .push_error (push_error),
     .pop        (pop),
     .head_valid (head_valid),
+    .head_valid_next (head_valid_next),
     .head_bytes (head_bytes),
     .head_error (head_error)
   );
@@ -133,15 +135,33 @@ module rx_fifo (
   logic [10:0] frame_word;
 
   // Read word k of the head frame only when word k+1 is stored or the
-  // frame's entry is present, so that the last word is always known.
-  logic credit_ok;
+  // frame's entry is present, so that the last word is always known. This
+  // word rule, head_valid ? (stored_words != 0) : (stored_words > 1), and the
+  // credit count's term, credits != 0, are registered one cycle ahead as
+  // words_ready and credits_left, so that the read enable is one gate behind
+  // registers. Each macro column has its own copy of both flags, which keeps
+  // the read enable's last gates and wires beside its macros. The copies are
+  // single registers of their own, because synthesis folds equal bits of one
+  // register.
+  logic [9:0] stored_next;
+  logic [2:0] credits_next;
+  logic       words_ready;
+  logic       credits_left;
+  logic [FIFO_COLUMNS-1:0] read_go_column;
+  logic       words_ready_next;
+  logic       credits_left_next;
+
   logic read_go;
   logic read_last;
 
-  assign credit_ok = (credits != 3'd0) | out_credit;
-  assign read_go = credit_ok & (head_valid ? (stored_words != 10'd0) : (stored_words > 10'd1));
+  assign read_go = (credits_left | out_credit) & words_ready;
   assign read_last = head_valid & (frame_word == head_bytes[15:5]);
   assign pop = read_go & read_last;
+
+  assign stored_next = stored_words + word_arrived - read_go;
+  assign credits_next = credits - read_go + out_credit;
+  assign words_ready_next = head_valid_next ? (stored_next != 10'd0) : (stored_next > 10'd1);
+  assign credits_left_next = credits_next != 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
@@ -149,14 +169,44 @@ module rx_fifo (
       credits <= 3'(EGRESS_WORDS);
       read_ptr <= '0;
       frame_word <= '0;
+      words_ready <= 1'b0;
+      credits_left <= 1'b1;
     end else begin
-      stored_words <= stored_words + word_arrived - read_go;
-      credits <= credits - read_go + out_credit;
+      stored_words <= stored_next;
+      credits <= credits_next;
+      words_ready <= words_ready_next;
+      credits_left <= credits_left_next;
       if (read_go) begin
         read_ptr <= read_ptr + 1'b1;
         frame_word <= read_last ? 11'd0 : frame_word + 1'b1;
       end
     end
+  end
+
+  // The flags equal the rules that they stand for
+  assert property (@(posedge clk) disable iff (rst_local)
+    words_ready == (head_valid ? (stored_words != 10'd0) : (stored_words > 10'd1)));
+  assert property (@(posedge clk) disable iff (rst_local) credits_left == (credits != 3'd0));
+
+  // Copy the flags into each column
+  for (genvar c = 0; c < FIFO_COLUMNS; c++) begin : g_column
+    logic words_ready_copy;
+    logic credits_left_copy;
+
+    always_ff @(posedge clk) begin
+      if (rst_local) begin
+        words_ready_copy <= 1'b0;
+        credits_left_copy <= 1'b1;
+      end else begin
+        words_ready_copy <= words_ready_next;
+        credits_left_copy <= credits_left_next;
+      end
+    end
+
+    assign read_go_column[c] = (credits_left_copy | out_credit) & words_ready_copy;
+
+    assert property (@(posedge clk) disable iff (rst_local)
+      words_ready_copy == words_ready && credits_left_copy == credits_left);
   end
 
   fifo_banks u_banks (
@@ -168,6 +218,7 @@ module rx_fifo (
     .wr_data  (bus_data[BUS_STAGES-1]),
     .wr_drop  (1'b0),
     .rd_en    (read_go),
+    .rd_en_column (read_go_column),
     .rd_addr  (read_ptr),
     .rd_valid (out_valid),
     .rd_data  (out_data)

@@ -121,6 +121,10 @@ module tx_fifo (
     .push_error (push_error),
     .pop        (pop),
     .head_valid (q_valid),
+    // The TX reader does not register its decisions ahead
+    // verilator lint_off PINCONNECTEMPTY
+    .head_valid_next (),
+    // verilator lint_on PINCONNECTEMPTY
     .head_bytes (q_bytes),
     .head_error (q_error)
   );
@@ -150,6 +154,7 @@ module tx_fifo (
     .wr_data  (bus_data[BUS_STAGES-1]),
     .wr_drop  (word_abort),
     .rd_en    (read_en),
+    .rd_en_column ({FIFO_COLUMNS{read_en}}),
     .rd_addr  (read_ptr),
     .rd_valid (rd_valid),
     .rd_data  (rd_data)
