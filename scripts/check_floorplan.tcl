@@ -103,6 +103,7 @@ check {$row_ok} "macros in one row, flush with the south core edge"
 check {$side_ok} "RX FIFO macros in the west half, TX FIFO macros in the east half"
 
 set orient_ok 1
+set pairs_ok 1
 set channels {}
 foreach {west east} $macros {
   lassign $west wx0 wy0 wx1 wy1 worient wname
@@ -111,15 +112,45 @@ foreach {west east} $macros {
     set orient_ok 0
     puts "  pair $wname ($worient) and $ename ($eorient)"
   }
+  set wcolumn [regsub {u_even|u_odd} [string map {\\ {}} $wname] {}]
+  set ecolumn [regsub {u_even|u_odd} [string map {\\ {}} $ename] {}]
+  if {$wcolumn ne $ecolumn || [string match *u_odd* $wname] == [string match *u_odd* $ename]} {
+    set pairs_ok 0
+    puts "  pair $wname and $ename are not one column's even and odd macro"
+  }
   lappend channels [list $wx1 $wy0 $ex0 $wy1]
 }
 check {$orient_ok} "west macro of each pair MY, east macro R0"
+check {$pairs_ok} "each pair is one column's even and odd macro"
 set width_ok 1
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1
   if {abs(($x1 - $x0) - $channel_width) > 0.06} { set width_ok 0; puts "  channel at x $x0 is [expr {$x1 - $x0}] um wide" }
 }
 check {$width_ok} "pin channels [format %.1f $channel_width] um wide"
+
+# RX read flag copies: a flop of its own for each column
+set column_x {}
+foreach macro $macros {
+  lassign $macro x0 y0 x1 y1 orient name
+  if {[regexp {^u_rx_fifo\.u_banks\.g_column\[(\d)\]\.} [string map {\\ {}} $name] -> column]} {
+    dict lappend column_x $column [expr {($x0 + $x1) / 2}]
+  }
+}
+set copies {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_rx_fifo\.g_column\[(\d)\]\.(words_ready|credits_left)_copy$} $name -> column]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lappend copies $name
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {[dict exists $column_x $column]} {
+    set centres [dict get $column_x $column]
+    puts [format "  %s at x %.1f, %.1f um from its column" $name $x [expr {abs($x - ([lindex $centres 0] + [lindex $centres end]) / 2)}]]
+  }
+}
+check {[llength $copies] == 8} "RX read flag copies: [llength $copies] of 8 scan flops"
 
 # Keep-outs over the channels, and no cell inside one
 set covered 0

@@ -14,24 +14,27 @@ set_dont_use $platform_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Pair the even-bank and odd-bank macro of each 64-bit lane, lanes in name order.
-# The macros of a bank share their chip enable.
+# Pair the even-bank and odd-bank macro of each 64-bit lane, lanes in column order
 proc fifo_lane_pairs {pattern} {
   global macro_cells
   set cells [get_cells -filter "ref_name == [lindex $macro_cells 0]" $pattern]
-  set names [lsort -dictionary [lmap cell $cells { [sta::sta_to_db_inst $cell] getName }]]
+  set names [lmap cell $cells { [sta::sta_to_db_inst $cell] getName }]
   if {[llength $names] != 8} { error "$pattern: expected 8 macros, found [llength $names]" }
-  set block [ord::get_db_block]
-  set banks {}
+
+  # Find the pairs by name, because each RX column has enables of its own
+  set columns {}
   foreach name $names {
-    dict lappend banks [[[[$block findInst $name] findITerm ce_in] getNet] getName] $name
+    if {![regexp {g_column\\?\[(\d+)\\?\]\.u_(even|odd)\.} $name -> column bank]} {
+      error "$pattern: $name is not a column's even or odd macro"
+    }
+    dict set columns $column $bank $name
   }
-  if {[dict size $banks] != 2 || [llength [lindex [dict values $banks] 0]] != 4} {
-    puts "$pattern: banks not told apart by chip enable, taken in name order"
-    set banks [dict create even [lrange $names 0 3] odd [lrange $names 4 7]]
+  set pairs {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    lappend pairs [list [dict get $columns $column even] [dict get $columns $column odd]]
   }
-  lassign [dict values $banks] even odd
-  return [lmap a $even b $odd { list $a $b }]
+  if {[llength $pairs] != 4} { error "$pattern: expected 4 columns, found [llength $pairs]" }
+  return $pairs
 }
 set pairs [concat [fifo_lane_pairs $rx_fifo_pattern] [fifo_lane_pairs $tx_fifo_pattern]]
 
