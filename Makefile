@@ -6,7 +6,7 @@ LOG_DIR := $(BUILD_DIR)/logs
 RTL_FILES ?= rtl/gfpm_pkg.sv $(filter-out rtl/gfpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys
-TIMING_DRIVEN ?= 0
+TIMING_DRIVEN ?= 1
 export BUILD_DIR RTL_FILES TIMING_DRIVEN TMPDIR := /tmp
 
 FLOW_LIB := flow/lib/platform.tcl flow/lib/open.tcl flow/lib/pins.tcl flow/lib/report.tcl
