@@ -9,7 +9,8 @@ they could show with a failing case. The plan was then fixed. Rows S1 to S5
 were found later in the same way, and their fixes are part of the
 specification. Rows C1 to C6 come from the review of the changed plan: the
 clock tree as built, the retimed core reset, the longer delineator pipeline
-and the longer scan chains. Their fixes are not yet made. A bench run named in the table is a run of the top-level
+and the longer scan chains. Their fixes are not yet made. Rows E1 to E5 come from the
+review of the RX read enable change that followed run 16. A bench run named in the table is a run of the top-level
 testbench, and a run record is the record of a placed or routed run.
 
 .. list-table::
@@ -280,3 +281,78 @@ Review of the changed plan
        that the encapsulator's first beat comes two cycles after the core
        reset ends. Every bench run passes with the assertion. The first cycle
        of each port is not yet stated.
+
+Review of the RX read enable change
+-----------------------------------
+
+After run 16 the RX read enable was registered one cycle ahead and copied
+into each macro column (see the specification, RX FIFO and egress). A
+reviewer who had no part in the change was given only the requirements, the
+plan with the change written into it, and the changed RTL. The reviewer ran
+the changed ``rx_fifo`` in lockstep with a copy that computes the read enable
+from the current registers, in Verilator, for 8 runs of 150,000 cycles
+(empty FIFO, one-word and back-to-back frames, frames longer than the FIFO,
+client ``tready`` from 10% to 100%, credits at 0 with ``out_credit`` high,
+holding-register writes and random core resets), and found no cycle in which
+the read enable, the column enables, the macro controls or the outputs
+differed. The same runs with the functional ECO's patch on both sides found
+no difference either, and no frame's first word was read before its end or
+12 of its words were stored. The reviewer reported these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The copies of ``words_ready`` and ``credits_left`` have the same
+       input, clock and reset as the shared flag, so synthesis merges them
+       and one flop drives all four columns again, with every assertion and
+       simulation still passing.
+     - High
+     - Keep the copies as flops of their own, and check their count after
+       placement.
+     - Made. The first synthesis of the change kept only column 0's copy,
+       because the copies were bits of one vector. Each copy is now a
+       one-bit register in its column's generate block, and the synthesized
+       netlist has all ten flops (``u_rx_fifo.words_ready``,
+       ``credits_left`` and ``g_column[0]`` to ``[3]``). No check after
+       placement counts them yet.
+   * - E2
+     - The eight holding-register clock gates take ``hold_load``, which
+       comes from the shared read enable, so that net still crosses the RX
+       half to a clock-gate enable, which has less time than a flop input.
+     - Medium
+     - Form each column's load enable from its own read enable.
+     - Made (``column_hold_load`` in ``fifo_banks``).
+   * - E3
+     - ``out_credit`` (an AND of two egress registers at the west end)
+       still reaches the macro pins of the far column, 150 to 190 um away,
+       and nearly every read at a slow client is made on it.
+     - Medium
+     - Report this path on the routed database. If it is short, register
+       the term beside each column or leave ``out_credit`` out of the read
+       enable.
+     - Open until a routed run.
+   * - E4
+     - The functional ECO adds a compare and two gates to
+       ``words_ready_next``, behind ``read_go`` and the next-state adders,
+       and that net now crosses the RX half to the column copies.
+     - Medium
+     - Compute ``words_ready_next`` for both values of ``read_go`` from
+       registers and select by ``read_go`` last.
+     - Open. Not made; the ECO revision's timing is judged when it is laid
+       out on the new base.
+   * - E5
+     - The plan's functional ECO section still counts a new 9-bit count and
+       about 80 gates, and its change section named neither the holding
+       clock gates nor ``out_credit``.
+     - Low
+     - State the ECO as it now is, and list both legs.
+     - Made in the specification (Functional ECO, RX FIFO and egress, FIFO
+       banks). The specification already stated that the ECO uses the frame
+       queue's own count and a few gates.
