@@ -14,7 +14,7 @@ source flow/lib/clock.tcl
 source flow/lib/parasitics.tcl
 set thread_count 8
 set ::clock_tree_built 1
-open_stage fill
+open_routed_stage fill
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $report_dir
@@ -31,6 +31,7 @@ set hold_margin 10.0
 # shift paths get hold repair too; shift runs at 100 MHz, so their setup is left out here
 remove_fillers
 extract_routed $build_dir/eco_repair_before.spef
+read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 proc report_slack {step} {

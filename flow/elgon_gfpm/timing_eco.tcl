@@ -7,7 +7,7 @@ source flow/lib/report.tcl
 source flow/lib/parasitics.tcl
 set thread_count 8
 set ::clock_tree_built 1
-open_stage eco_repair
+open_routed_stage eco_repair
 set block [ord::get_db_block]
 
 # The router runs in a session of its own (eco_route.tcl), from a DEF in which every net that keeps
@@ -189,6 +189,7 @@ check_placement -verbose
 # the sign-off's func mode
 save_stage timing_eco
 extract_routed $build_dir/timing_eco.spef
+read_sdc $func_sdc
 set ss [lindex [get_scenes SS] 0]
 set ff [lindex [get_scenes FF] 0]
 puts [format "timing ECO routed: setup %.1f ps (TNS %.1f ps) at SS, hold %.1f ps at SS, %.1f ps at FF, %d instances" \

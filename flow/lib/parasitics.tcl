@@ -13,3 +13,14 @@ proc extract_routed {spef_file} {
   write_spef $spef_file
   foreach corner $corners { read_spef -corner $corner $spef_file }
 }
+
+# Open a routed stage's database without its constraints. The SDC's port budgets count from a pin at
+# the mean clock arrival that it picks as it is read, so read it only after extract_routed.
+proc open_routed_stage {stage} {
+  global build_dir thread_count platform_dont_use
+  set_thread_count $thread_count
+  load_libraries
+  read_db $build_dir/$stage.odb
+  set_dont_use $platform_dont_use
+  set_parasitics
+}
