@@ -320,8 +320,12 @@ no difference either, and no frame's first word was read before its end or
        because the copies were bits of one vector. Each copy is now a
        one-bit register in its column's generate block, and the synthesized
        netlist has all ten flops (``u_rx_fifo.words_ready``,
-       ``credits_left`` and ``g_column[0]`` to ``[3]``). No check after
-       placement counts them yet.
+       ``credits_left`` and ``g_column[0]`` to ``[3]``). ``check-floorplan``
+       counts the eight copies as scan flops, and fails on a bad case with
+       one removed. It prints each copy's distance from its column but sets
+       no bound: after timing-driven placement the copies stand together
+       near x = 105 um, 7 to 114 um from their columns, and the column paths
+       keep 108 ps or more at global route (run record 17).
    * - E2
      - The eight holding-register clock gates take ``hold_load``, which
        comes from the shared read enable, so that net still crosses the RX
@@ -337,7 +341,9 @@ no difference either, and no frame's first word was read before its end or
      - Report this path on the routed database. If it is short, register
        the term beside each column or leave ``out_credit`` out of the read
        enable.
-     - Open until a routed run.
+     - Open until a routed run. At global route it is the worst leg into
+       the RX macros' controls, with 108.0 ps of slack at SS on placement
+       estimates (run record 17).
    * - E4
      - The functional ECO adds a compare and two gates to
        ``words_ready_next``, behind ``read_go`` and the next-state adders,
@@ -345,8 +351,9 @@ no difference either, and no frame's first word was read before its end or
      - Medium
      - Compute ``words_ready_next`` for both values of ``read_go`` from
        registers and select by ``read_go`` last.
-     - Open. Not made; the ECO revision's timing is judged when it is laid
-       out on the new base.
+     - Open. Not made. In the base the path into the column copies keeps
+       153.2 ps at global route (run record 17); the ECO revision's timing
+       is judged when it is laid out on the new base.
    * - E5
      - The plan's functional ECO section still counts a new 9-bit count and
        about 80 gates, and its change section named neither the holding

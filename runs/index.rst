@@ -181,3 +181,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - 1,517 router markers and 140 DRC markers (whole run); 64 DRC markers and 11 shorts after the second session
      - 169,197 and 466,773 fillers
      - 23,309
+   * - `17 RX read enable registered ahead, with register names kept <17_rx_read.rst>`_
+     - e19b564
+     - new synthesis to global route
+     - +17.2 (placed, timing-driven); +9.9 (clock tree); -24.3 at global route on placement estimates, +0.1 on the global routes; RX read into the macros +108.0
+     - 0.0; 0.0; -0.53
+     - -44.8 (FF, clock tree); -136.5 (FF, global route)
+     - 0
+     - not run
+     - 140,804 placed; 155,655 at global route
+     - 17,761 synthesized

@@ -29,6 +29,14 @@ for the last setup and hold misses is written; its run was stopped during
 the router's pin access.
 Each miss is listed in `signoff/pending`.
 
+Since run 16 the RTL has changed, so that layout is no longer the current
+level. The RX read enable is now registered one cycle ahead, with a copy of
+its two flags in each RX macro column, and synthesis keeps every RTL
+register's name (runs/17). The new level has been built through global route
+with no overflow: setup +17.2 ps at SS placed, +9.9 ps after the clock tree,
+and the RX read path into the macros, which missed by 43.8 ps in run 16,
+keeps 108.0 ps at global route. It has not yet been routed or signed off.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit | Status |
@@ -37,15 +45,15 @@ Each miss is listed in `signoff/pending`.
 | Bench on the RTL | every run passes | 8 of 8 runs pass (12 items) | sign-off `bench`, 4f6acd5 | met |
 | Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | sign-off `coverage`, 4f6acd5 | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 96.7% and 95%, 2 survivors argued in `signoff/pending` | sign-off `mutants`, 4f6acd5 | met |
-| Core clock at SS, placed, with scan, OCV and uncertainty | WNS better than -44 ps | -33.0 ps, TNS -0.38 ns | runs/07, 6fc3f84 | met |
-| Core clock at SS after the clock tree | slack not negative | -40.0 ps (pin at the east end), -26.2 ps (pin at the middle) | runs/09 4f6acd5, runs/10 1a70505 | open |
-| Core clock at SS after global route | slack not negative | -40.8 ps (reset inputs), -33.6 ps (TX queue into the encapsulator), -11.7 ps | runs/09, runs/10, runs/11 | open |
+| Core clock at SS, placed, with scan, OCV and uncertainty | WNS better than -44 ps | -33.0 ps, TNS -0.38 ns; +17.2 ps, TNS 0, timing-driven | runs/07 6fc3f84, runs/17 e19b564 | met |
+| Core clock at SS after the clock tree | slack not negative | -40.0 ps (pin at the east end), -26.2 ps (pin at the middle); +9.9 ps with timing-driven placement | runs/09 4f6acd5, runs/10 1a70505, runs/17 e19b564 | met, not yet routed |
+| Core clock at SS after global route | slack not negative | -40.8 ps (reset inputs), -33.6 ps (TX queue into the encapsulator), -11.7 ps; +0.1 ps after repair on the global routes and -24.3 ps on placement estimates (`client_rx_tready`), RX read into the macros +108.0 ps | runs/09, runs/10, runs/11, runs/17 | open |
 | Core clock at SS, routed | slack not negative | -30.5 ps, 30 endpoints (RX read address into the west macros; the SRAM view is typical only); -43.8 ps, 26 endpoints, after the timing ECO (runs/15, and the whole run of runs/16) | sign-off `slack`, runs/12 1daddf4, runs/15, runs/16 | open |
 | Hold | slack not negative | -62.0 ps and -41.4 ps at FF after the clock tree; -122.6 ps at global route; routed: -124.1 ps at SS, -119.9 ps at FF (1,500 endpoints); after the timing ECO -13.8 ps at SS, -44.5 ps at TT, -64.7 ps at FF (106 endpoints), also in the whole run of runs/16 | runs/09, runs/10, runs/11, sign-off `slack` in runs/12, runs/15 and runs/16 | open |
 | Clock insertion delay at SS | under 300 ps | 392 to 620 ps, 330 to 550 ps with the pin at the middle | runs/09, runs/10 | open |
 | SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps after the clock tree with the pin at the middle, 129.8 ps on the routed wires; 111.8 ps at SS (89.6 ps at FF) after the timing ECO, routed; 117.3 ps at SS after its second router session | runs/09, runs/10, runs/14, `check-layout` in runs/15 and runs/16 | open |
 | Global route | no overflow | no overflow, 1,492,307 um with half of M2 left to pin access | runs/11 | met |
-| Cell count | about 50,000 (plan) | 134,052 synthesized, 142,460 placed, 161,464 at global route | runs/10 | over the plan, within the size bar |
+| Cell count | about 50,000 (plan) | 134,052 synthesized, 142,460 placed, 161,464 at global route (runs/10); 134,901 synthesized, 140,804 placed, 155,655 at global route (runs/17) | runs/10, runs/17 | over the plan, within the size bar |
 | Utilization of the placeable area | 48% at start, at most 65% | 57.3% placed, 61.3% routed, 63.5% after the timing ECO (fillers aside) | runs/10, `check-layout` in runs/12 and runs/15 | met |
 | Outline | about 4.5:1, east-west | 482.2 x 110.4 um die (4.4:1) | runs/09, runs/10 | met |
 | Pins | client west, framer east, the rest north, none south | as specified | CI floorplan check | met |
@@ -120,6 +128,9 @@ sign-off run's jobs and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 Other targets: `make synth`, `floorplan`, `pdn`, `place` (each stage is reused
 when the content of its inputs is unchanged), `lint`, `model-test`,
 `function`, `mutants`, `check-floorplan`, `early`. Builds go to `build/`.
+Placement is timing-driven; `make place TIMING_DRIVEN=0` places for wirelength
+alone, which left the TX frame queue's loop through the encapsulator 72.6 ps
+short in run 17.
 `make final FINAL_FROM=fill` takes the final database from the filled route
 and skips the timing ECO. `make closure_eco` runs the closure ECO on the timing
 ECO's database (delay cells at the hold misses that remain, Vt swaps and
