@@ -2,20 +2,36 @@
 # RX read hold gate of the functional ECO
 
 import argparse
+import copy
+import functools
 import gzip
 import importlib.util
 import json
 import os
+import random
 import re
 import sys
 
-# Registers of the RX FIFO that the read enable and the hold rule read
-CREDITS = r"u_rx_fifo\.credits\[(\d+)\]"
-STORED_WORDS = r"u_rx_fifo\.stored_words\[(\d+)\]"
-HEAD_VALID = r"u_rx_fifo\.head_valid"
-FRAME_WORD = r"u_rx_fifo\.frame_word\[(\d+)\]"
-EGRESS_VALID = r"u_rx_egress\.g_slice\[0\]\.valid_seen"
-EGRESS_READY = r"u_rx_egress\.ready_seen"
+# Registers that the word rule reads, with the bits that its reference names
+REGISTERS = {
+    "rst_local": (r"u_rx_fifo\.rst_local", [0]),
+    "word_arrived": (r"u_rx_fifo\.word_arrived", [0]),
+    "push_valid": (r"u_rx_fifo\.push_valid", [0]),
+    "stored_words": (r"u_rx_fifo\.stored_words\[(\d+)\]", list(range(10))),
+    "frame_word": (r"u_rx_fifo\.frame_word\[(\d+)\]", list(range(11))),
+    "words_ready": (r"u_rx_fifo\.words_ready", [0]),
+    "credits_left": (r"u_rx_fifo\.credits_left", [0]),
+    "count": (r"u_rx_fifo\.u_queue\.count\[(\d+)\]", list(range(9))),
+    "head_valid": (r"u_rx_fifo\.u_queue\.head_valid", [0]),
+    "head_bytes": (r"u_rx_fifo\.u_queue\.head_bytes\[(\d+)\]", list(range(5, 16))),
+    "valid_seen": (r"u_rx_egress\.g_slice\[0\]\.valid_seen", [0]),
+    "ready_seen": (r"u_rx_egress\.ready_seen", [0]),
+}
+
+# Word flag and its copy in each macro column
+WORDS_READY = "u_rx_fifo.words_ready"
+WORDS_READY_COPY = "u_rx_fifo.g_column[{}].words_ready_copy"
+COLUMNS = 4
 
 START_WORDS = 12
 CELL_PREFIX = "eco_read_hold_"
@@ -24,6 +40,10 @@ CELL_SUFFIX = "_ASAP7_75t_L"
 
 def log(text):
     print(f"eco_read_gate: {text}", flush=True)
+
+
+def fail(text):
+    sys.exit(f"FAIL eco_read_gate: {text}")
 
 
 class Cell:
@@ -219,7 +239,7 @@ class Design:
         for name, (master, pins) in netlist.instances.items():
             cell = cells.get(master)
             if cell is None:
-                sys.exit(f"FAIL eco_read_gate: no Liberty for {master} of {name}")
+                fail(f"no Liberty for {master} of {name}")
             for pin, bits in pins.items():
                 direction = cell.directions.get(pin)
                 width = len(bits)
@@ -244,7 +264,7 @@ class Design:
             if match and self.cells[master].sequential:
                 found[int(match.group(1)) if indexed else 0] = name
         if not found:
-            sys.exit(f"FAIL eco_read_gate: no register matches {pattern}")
+            fail(f"no register matches {pattern}")
         return [found[key] for key in sorted(found)]
 
     # The output net of a flop and whether it carries the state inverted
@@ -253,7 +273,7 @@ class Design:
         cell = self.cells[master]
         outputs = [pin for pin, direction in cell.directions.items() if direction == "output" and pins.get(pin)]
         if len(outputs) != 1 or not cell.state or not cell.next_state:
-            sys.exit(f"FAIL eco_read_gate: {name} ({master}) is not a flop with one output")
+            fail(f"{name} ({master}) is not a flop with one output")
         pin = outputs[0]
         values = {pin_name: 0 for pin_name in cell.directions}
         values["D"] = -1
@@ -263,147 +283,281 @@ class Design:
         return self.find(pins[pin][0]), output == 0
 
 
-# Exhaustive truth tables over a few register states
-class Tables:
-    def __init__(self, count):
-        self.count = count
-        self.mask = (1 << (1 << count)) - 1
-        self.variables = []
-        for index in range(count):
-            block = (1 << (1 << index)) - 1
-            pattern = 0
-            period = 1 << (index + 1)
-            for start in range(1 << index, 1 << count, period):
-                pattern |= block << start
-            self.variables.append(pattern)
+# Liberty function of one output pin, compiled once
+@functools.lru_cache(maxsize=None)
+def compiled(function):
+    return python_expression(function)
 
 
-# Evaluate every combinational net whose inputs are all known, starting from the given nets
-def propagate(design, known):
-    tables = dict(known)
-    queue = list(known)
-    while queue:
-        net = queue.pop()
-        for instance, _ in design.loads.get(net, []):
-            master, pins = design.netlist.instances[instance]
-            cell = design.cells[master]
-            if cell.sequential:
-                continue
-            inputs = {}
-            ready = True
-            for pin, bits in pins.items():
-                if cell.directions.get(pin) != "output":
-                    value = tables.get(design.find(bits[0]))
-                    if value is None:
-                        ready = False
-                        break
-                    inputs[pin] = value
-            if not ready:
-                continue
-            for pin, function in cell.functions.items():
-                if pin not in pins or cell.directions.get(pin) != "output":
-                    continue
-                output = design.find(pins[pin][0])
-                if output in tables:
-                    continue
-                tables[output] = eval(python_expression(function), {}, {"pins": inputs})
-                queue.append(output)
-    return tables
+# Whether a cell is a buffer (False) or an inverter (True), or None for any other cell
+def buffer_polarity(cell):
+    inputs = [pin for pin, direction in cell.directions.items() if direction == "input"]
+    outputs = [pin for pin, direction in cell.directions.items() if direction == "output" and pin in cell.functions]
+    if cell.sequential or len(inputs) != 1 or len(outputs) != 1:
+        return None
+    value = eval(compiled(cell.functions[outputs[0]]), {}, {"pins": {inputs[0]: 0b10}}) & 0b11
+    return {0b10: False, 0b01: True}.get(value)
 
 
-# Find the nets that carry the read enable, in either polarity, and the ones to gate
-def find_read_points(design):
-    names = {
-        "credits": design.flops(CREDITS),
-        "stored_words": design.flops(STORED_WORDS),
-        "head_valid": design.flops(HEAD_VALID),
-        "valid_seen": design.flops(EGRESS_VALID),
-        "ready_seen": design.flops(EGRESS_READY),
-    }
-    order = [flop for group in names.values() for flop in group]
-    log(f"read enable support: {len(order)} registers ({', '.join(f'{key} {len(value)}' for key, value in names.items())})")
-    if len(names["credits"]) != 3 or len(names["stored_words"]) != 10:
-        sys.exit("FAIL eco_read_gate: the credit or word count has an unexpected width")
-    tables = Tables(len(order))
-    state = dict(zip(order, tables.variables))
-    mask = tables.mask
+# The net on a flop's data pin, which carries the register's next value
+def flop_data(design, name):
+    if name not in design.netlist.instances:
+        fail(f"no flop named {name}")
+    master, pins = design.netlist.instances[name]
+    if not design.cells[master].sequential or not pins.get("D"):
+        fail(f"{name} ({master}) is not a flop with a D pin")
+    return design.find(pins["D"][0])
 
-    # Reference read enable of the base revision
-    credits = [state[flop] for flop in names["credits"]]
-    words = [state[flop] for flop in names["stored_words"]]
-    head_valid = state[names["head_valid"][0]]
-    credit_ok = credits[0] | credits[1] | credits[2] | (state[names["valid_seen"][0]] & state[names["ready_seen"][0]])
-    words_nonzero = 0
-    for word in words:
-        words_nonzero |= word
-    words_above_one = 0
-    for word in words[1:]:
-        words_above_one |= word
-    word_rule = ((head_valid & words_nonzero) | (~head_valid & words_above_one)) & mask
-    read_go = credit_ok & word_rule & mask
 
-    known = {}
-    for flop in order:
-        net, inverted = design.flop_output(flop)
-        known[net] = (~state[flop] & mask) if inverted else state[flop]
-    known[design.find("const0")] = 0
-    known[design.find("const1")] = mask
-    values = propagate(design, known)
-    log(f"{len(values) - len(known)} nets evaluated over those registers")
+# Walk back from a net through buffers and inverters, noting the inversion on the way
+def trace_back(design, net):
+    chain = [(net, False)]
+    inverted = False
+    while net in design.driver:
+        instance, _ = design.driver[net]
+        master, pins = design.netlist.instances[instance]
+        cell = design.cells[master]
+        polarity = buffer_polarity(cell)
+        if polarity is None:
+            break
+        source = [bits for pin, bits in pins.items() if cell.directions.get(pin) == "input"][0]
+        net = design.find(source[0])
+        inverted ^= polarity
+        chain.append((net, inverted))
+    return chain
 
-    # The read enable is credit_ok & word_rule. Synthesis may use word_rule on its own in
-    # the logic behind the read enable (the credit count), so a net of either function is
-    # gated; read_go & start_ok then equals credit_ok & (word_rule & start_ok) wherever it is used.
-    matches = {}
-    for net, value in values.items():
-        value &= mask
-        for kind, reference in (("read_go", read_go), ("word_rule", word_rule)):
-            if value == reference:
-                matches[net] = (kind, False)
-            elif value == (~reference & mask):
-                matches[net] = (kind, True)
-    if not matches:
-        sys.exit("FAIL eco_read_gate: no net carries the read enable, so it cannot be gated at one point")
 
-    # Gate only the nets with no other match in their input cones
-    def cone_has_match(net):
-        seen = set()
-        stack = [net]
-        while stack:
-            top = stack.pop()
-            instance, _ = design.driver.get(top, (None, None))
-            if instance is None:
-                continue
-            master, pins = design.netlist.instances[instance]
-            cell = design.cells[master]
-            if cell.sequential:
-                continue
-            for pin, bits in pins.items():
-                source = design.find(bits[0]) if bits else None
-                if source is None or cell.directions.get(pin) == "output" or source in seen:
-                    continue
-                if source in matches:
-                    return True
-                seen.add(source)
-                stack.append(source)
-        return False
+# Map the flops of the reference's registers to register name and bit
+def register_flops(design):
+    found = {}
+    for name, (master, _) in design.netlist.instances.items():
+        if not name.startswith(("u_rx_fifo.", "u_rx_egress.")) or not design.cells[master].sequential:
+            continue
+        for register, (pattern, bits) in REGISTERS.items():
+            match = re.fullmatch(pattern, name)
+            if match:
+                bit = int(match.group(1)) if match.groups() else 0
+                if bit in bits:
+                    found[name] = (register, bit)
+    missing = [f"{register}[{bit}]" for register, (_, bits) in REGISTERS.items()
+               for bit in bits if (register, bit) not in found.values()]
+    if missing:
+        fail(f"no flop for {', '.join(missing)}")
+    return found
 
-    points = [(net, inverted) for net, (kind, inverted) in sorted(matches.items()) if not cone_has_match(net)]
-    for net, inverted in points:
+
+# Random register states, weighted towards the corners of the read rules
+def random_states(count, seed):
+    generator = random.Random(seed)
+    rows = []
+    for _ in range(count):
+        row = {name: generator.getrandbits(1) for name in
+               ("word_arrived", "push_valid", "words_ready", "credits_left", "head_valid", "valid_seen", "ready_seen")}
+        row["rst_local"] = int(generator.random() < 0.125)
+
+        # Draw word counts near 0 and near START_WORDS
+        roll = generator.random()
+        if roll < 0.25:
+            row["stored_words"] = generator.randrange(4)
+        elif roll < 0.5:
+            row["stored_words"] = generator.randrange(8, 16)
+        else:
+            row["stored_words"] = generator.getrandbits(10)
+
+        # Draw queue counts of 0 and 1
+        roll = generator.random()
+        row["count"] = 0 if roll < 0.33 else 1 if roll < 0.67 else generator.getrandbits(9)
+
+        # Draw frame positions, half of them on the head frame's last word
+        roll = generator.random()
+        row["frame_word"] = 0 if roll < 0.33 else 2047 if roll < 0.45 else generator.getrandbits(11)
+        row["head_bytes"] = generator.getrandbits(16)
+        if generator.random() < 0.5:
+            row["head_bytes"] = (row["frame_word"] << 5) | (row["head_bytes"] & 31)
+        rows.append(row)
+    return rows
+
+
+# Next values of the RX FIFO's read registers, written from the RTL with the reset folded in
+def reference(row):
+    reset = row["rst_local"]
+    read_go = (row["credits_left"] | (row["valid_seen"] & row["ready_seen"])) & row["words_ready"]
+    read_last = row["head_valid"] & int(row["frame_word"] == row["head_bytes"] >> 5)
+    take = read_go & read_last & row["head_valid"]
+    count = row["count"]
+    head_valid_next = int(not reset and ((count != 0 and not (take and count == 1)) or row["push_valid"] == 1))
+    stored_next = (row["stored_words"] + row["word_arrived"] - read_go) % 1024
+    words_ready_next = int(not reset and (stored_next != 0 if head_valid_next else stored_next > 1))
+    frame_word_next = row["frame_word"]
+    if reset:
+        frame_word_next = 0
+    elif read_go:
+        frame_word_next = 0 if read_last else (frame_word_next + 1) % 2048
+    stored_words_next = 0 if reset else stored_next
+    start_ok_next = int(frame_word_next != 0 or head_valid_next == 1 or stored_words_next >= START_WORDS)
+    return {"words_ready": words_ready_next, "start_ok": start_ok_next, "frame_word": frame_word_next,
+            "head_valid": head_valid_next, "stored_words": stored_words_next}
+
+
+# One bit of a field over all states, as one integer with a bit per state
+def pack(rows, key, bit=0):
+    value = 0
+    for index, row in enumerate(rows):
+        if (row[key] >> bit) & 1:
+            value |= 1 << index
+    return value
+
+
+class Sample:
+    def __init__(self, design, count, seed):
+        self.rows = random_states(count, seed)
+        self.references = [reference(row) for row in self.rows]
+        self.mask = (1 << count) - 1
+        self.flops = register_flops(design)
+        self.registers = {flop: pack(self.rows, register, bit) for flop, (register, bit) in self.flops.items()}
+
+    def expected(self, key, bit=0):
+        return pack(self.references, key, bit)
+
+    # A short description of one state, for a FAIL line
+    def describe(self, index):
+        row = self.rows[index]
+        reference_row = self.references[index]
+        fields = ", ".join(f"{key} {row[key]}" for key in
+                           ("rst_local", "stored_words", "word_arrived", "frame_word", "count", "push_valid", "words_ready", "credits_left"))
+        return f"{fields}, next stored_words {reference_row['stored_words']}, next head_valid {reference_row['head_valid']}"
+
+
+# Evaluate nets over the sampled register states, back through their input cones
+def evaluate(design, sample, targets):
+    values = {design.find("const0"): 0, design.find("const1"): sample.mask}
+    depth = dict.fromkeys(values, 0)
+    pending = set()
+    cells = set()
+    stack = list(targets)
+    while stack:
+        net = stack[-1]
+        if net in values:
+            stack.pop()
+            continue
+        if net not in design.driver:
+            fail(f"net {net} in the cone of {targets[0]} has no driver")
         instance, pin = design.driver[net]
-        log(f"gate point {net} ({matches[net][0]}, {'inverted' if inverted else 'true'}) driven by {instance}/{pin}, {len(design.loads.get(net, []))} loads")
-    counts = {kind: sum(1 for value in matches.values() if value[0] == kind) for kind in ("read_go", "word_rule")}
-    log(f"{counts['read_go']} nets carry the read enable and {counts['word_rule']} its word rule, {len(points)} of them to gate")
-    return points
+        master, pins = design.netlist.instances[instance]
+        cell = design.cells[master]
+
+        # Stop at registers, which must be the reference's own
+        if cell.sequential:
+            if instance not in sample.registers:
+                fail(f"register {instance} in the cone of {targets[0]} is not in the reference")
+            _, inverted = design.flop_output(instance)
+            state = sample.registers[instance]
+            values[net] = (~state & sample.mask) if inverted else state
+            depth[net] = 0
+            stack.pop()
+            continue
+
+        # Evaluate a gate once all its inputs are known
+        inputs = {}
+        missing = []
+        for input_pin, bits in pins.items():
+            if cell.directions.get(input_pin) == "output" or not bits:
+                continue
+            source = design.find(bits[0])
+            if source in values:
+                inputs[input_pin] = values[source]
+            else:
+                missing.append(source)
+        if missing:
+            if net in pending:
+                fail(f"combinational loop through {net}")
+            pending.add(net)
+            stack += missing
+            continue
+
+        # Spread a tie cell's constant over every state
+        value = eval(compiled(cell.functions[pin]), {}, {"pins": inputs})
+        values[net] = (-value if not inputs else value) & sample.mask
+        depth[net] = 1 + max((depth[design.find(bits[0])] for input_pin, bits in pins.items()
+                              if cell.directions.get(input_pin) != "output" and bits), default=0)
+        cells.add(instance)
+        stack.pop()
+    return values, depth, cells
 
 
-# Plan the new cells: start_ok from the inverted register states, then one gate a point
-def plan_patch(design, points):
+# Compare a net with its reference over every state, and stop on the first difference
+def compare(sample, label, value, expected):
+    differ = (value ^ expected) & sample.mask
+    if differ:
+        first = (differ & -differ).bit_length() - 1
+        got = (value >> first) & 1
+        fail(f"{label} differs from the reference in {bin(differ).count('1')} of {len(sample.rows)} states, "
+             f"first with {sample.describe(first)} (netlist {got}, reference {1 - got})")
+
+
+# Find the net that feeds words_ready and its column copies, and check its function
+def find_gate_point(design, sample):
+    flops = [WORDS_READY] + [WORDS_READY_COPY.format(column) for column in range(COLUMNS)]
+    chains = [trace_back(design, flop_data(design, flop)) for flop in flops]
+    shared = None
+    for net, inverted in chains[0]:
+        polarities = [dict(chain).get(net) for chain in chains[1:]]
+        if all(polarity is not None for polarity in polarities):
+            shared = net
+            break
+    if shared is None:
+        fail(f"the D pins of {', '.join(flops)} share no net behind buffers and inverters")
+    polarities = {dict(chain)[shared] for chain in chains}
+    if len(polarities) != 1:
+        fail(f"{shared} reaches the flag flops through unequal inversions")
+    inverted = polarities.pop()
+
+    instance, pin = design.driver[shared]
+    master = design.netlist.instances[instance][0]
+    loads = design.loads.get(shared, [])
+    log(f"gate point {shared} ({'inverted' if inverted else 'true'}) driven by {instance}/{pin} ({master})")
+    log(f"gate point loads: {', '.join(f'{load}/{load_pin}' for load, load_pin in loads)}")
+
+    # Check its function over the sampled states
+    values, _, cells = evaluate(design, sample, [shared])
+    drivers = {design.driver[net][0] for net in values if net in design.driver}
+    read = drivers & set(sample.registers)
+    log(f"gate point cone: {len(cells)} cells over {len(read)} of the reference's {len(sample.registers)} register bits")
+    expected = sample.expected("words_ready")
+    if inverted:
+        expected = ~expected & sample.mask
+    compare(sample, f"gate point {shared}", values[shared], expected)
+    log(f"gate point equals words_ready_next in all {len(sample.rows)} random states ({bin(values[shared] ^ (sample.mask if inverted else 0)).count('1')} high)")
+    return shared, inverted
+
+
+# The next-value nets that start_ok_next is built from, checked against the reference
+def start_inputs(design, sample):
+    groups = [("frame_word", range(11)), ("head_valid", [0]), ("stored_words", range(2, 10))]
+    flops = {key: flop for flop, key in sample.flops.items()}
+    inputs = {}
+    for register, bits in groups:
+        for bit in bits:
+            inputs[(register, bit)] = flop_data(design, flops[(register, bit)])
+    values, depth, _ = evaluate(design, sample, list(inputs.values()))
+    for (register, bit), net in inputs.items():
+        expected = sample.expected(register, bit)
+        if values[net] == (~expected & sample.mask):
+            fail(f"the D pin of {register}[{bit}] carries the complement of its next value")
+        compare(sample, f"D pin net {net} of {register}[{bit}]", values[net], expected)
+    log(f"{len(inputs)} D pin nets of frame_word, head_valid and stored_words[9:2] equal their next values")
+    return inputs, depth
+
+
+# Plan the new cells: start_ok_next from the next-value nets, then one gate on the gate point
+def plan_patch(design, point, inverted, inputs, depth):
     cells = []
     nets = []
 
     def add_cell(kind, master, connections):
         name = f"{CELL_PREFIX}{kind}"
+        if master + CELL_SUFFIX not in design.cells:
+            fail(f"no Liberty cell {master + CELL_SUFFIX}")
         cells.append({"name": name, "master": master + CELL_SUFFIX, "pins": connections})
         return name
 
@@ -413,66 +567,82 @@ def plan_patch(design, points):
         nets.append(name)
         return name
 
-    # Take each register's state as zero-high, adding an inverter where a flop has a true output
-    def zero_high(flop, label):
-        net, inverted = design.flop_output(flop)
-        if inverted:
-            return net
-        out = add_net(f"{label}_n")
-        add_cell(f"{label}_inv", "INVx1", {"A": net, "Y": out})
-        return out
-
-    frame_word = design.flops(FRAME_WORD)
-    words = design.flops(STORED_WORDS)
-    head_valid = design.flops(HEAD_VALID)[0]
-    if len(frame_word) != 11:
-        sys.exit("FAIL eco_read_gate: frame_word has an unexpected width")
-
-    # stored_words >= 12 is any of bits 9 to 4, or bits 3 and 2 together
+    # stored_next >= 12 is any of bits 9 to 4, or bits 3 and 2 together
     low_bits = [(START_WORDS >> bit) & 1 for bit in range(4)]
     if low_bits != [0, 0, 1, 1]:
-        sys.exit("FAIL eco_read_gate: the cells below are built for START_WORDS of 12")
-    clear_inputs = [zero_high(flop, f"frame_word{index}") for index, flop in enumerate(frame_word)]
-    clear_inputs.append(zero_high(head_valid, "head_valid"))
-    clear_inputs += [zero_high(words[index], f"stored_words{index}") for index in range(4, 10)]
-    pair = [zero_high(words[index], f"stored_words{index}") for index in (3, 2)]
+        fail("the cells below are built for START_WORDS of 12")
+    keys = [key for key in inputs if key[0] != "stored_words" or key[1] >= 4]
+    pair = [inputs[("stored_words", 3)], inputs[("stored_words", 2)]]
 
-    # All zero: frame_word, head_valid and stored_words bits 9 to 4
-    groups = [clear_inputs[0:5], clear_inputs[5:10], clear_inputs[10:14], clear_inputs[14:18]]
-    group_nets = []
-    for index, group in enumerate(groups):
-        out = add_net(f"clear{index}")
-        pins = dict(zip("ABCDE", group))
-        pins["Y"] = out
-        add_cell(f"clear{index}", f"AND{len(group)}x1", pins)
-        group_nets.append(out)
-    clear = add_net("clear")
-    add_cell("clear", "AND4x1", {"A": group_nets[0], "B": group_nets[1], "C": group_nets[2], "D": group_nets[3], "Y": clear})
+    # Put the deepest terms nearest the output
+    keys.sort(key=lambda key: depth[inputs[key]])
+    terms = [inputs[key] for key in keys]
+    late = ", ".join(f"{register}[{bit}] {depth[inputs[(register, bit)]]}" for register, bit in keys[15:])
+    log(f"start_ok terms: {len(terms)}, logic depth {depth[terms[0]]} to {depth[terms[-1]]} cells, last three {late}")
 
-    # start_ok = !(clear & !(bit 3 & bit 2))
-    start_ok = add_net("start_ok")
-    add_cell("start_ok", "OAI21x1", {"A1": pair[0], "A2": pair[1], "B": clear, "Y": start_ok})
-    start_hold = None
-    if any(inverted for _, inverted in points):
-        start_hold = add_net("start_hold")
-        add_cell("start_hold", "OA21x2", {"A1": pair[0], "A2": pair[1], "B": clear, "Y": start_hold})
+    # Any term high: three OR5 of the shallowest 15, then one OR5 of those and the next 2
+    groups = []
+    for index in range(3):
+        out = add_net(f"start_any{index}")
+        add_cell(f"start_any{index}", "OR5x1", dict(zip("ABCDE", terms[5 * index:5 * index + 5]), Y=out))
+        groups.append(out)
+    any_high = add_net("start_any3")
+    add_cell("start_any3", "OR5x1", dict(zip("ABCDE", groups + terms[15:17]), Y=any_high))
 
-    # Move each point's driver onto a new net and drive the point through the gate
-    rewires = []
-    for index, (net, inverted) in enumerate(points):
-        instance, pin = design.driver[net]
-        raw = add_net(f"raw{index}")
-        rewires.append({"instance": instance, "pin": pin, "net": raw, "old": net})
-        fanout = len(design.loads.get(net, []))
-        size = "x2" if fanout <= 4 else "x4" if fanout <= 12 else "x6"
-        if inverted:
-            add_cell(f"gate{index}", f"OR2{size}", {"A": raw, "B": start_hold, "Y": net})
-        else:
-            add_cell(f"gate{index}", f"AND2{size}", {"A": raw, "B": start_ok, "Y": net})
-    log(f"patch: {len(cells)} new cells, {len(nets)} new nets, {len(rewires)} driver pins moved")
-    return {"points": [{"net": net, "inverted": inverted} for net, inverted in points],
-            "cells": cells, "nets": nets, "rewires": rewires}
+    # start_ok = bits 3 and 2, or the deepest term, or any other
+    if inverted:
+        start = add_net("start_hold")
+        add_cell("start_hold", "AOI211x1", {"A1": pair[0], "A2": pair[1], "B": terms[17], "C": any_high, "Y": start})
+    else:
+        start = add_net("start_ok")
+        add_cell("start_ok", "AO211x2", {"A1": pair[0], "A2": pair[1], "B": terms[17], "C": any_high, "Y": start})
 
+    # Move the point's driver onto a new net and drive the point through the gate
+    instance, pin = design.driver[point]
+    raw = add_net("raw0")
+    rewires = [{"instance": instance, "pin": pin, "net": raw, "old": point}]
+    fanout = len(design.loads.get(point, []))
+    size = "x2" if fanout <= 4 else "x4" if fanout <= 12 else "x6"
+    if inverted:
+        add_cell("gate0", f"OR2{size}", {"A": raw, "B": start, "Y": point})
+    else:
+        add_cell("gate0", f"AND2{size}", {"A": raw, "B": start, "Y": point})
+    log(f"patch: {len(cells)} new cells, {len(nets)} new nets, {len(rewires)} driver pin moved")
+    return {"points": [{"net": point, "inverted": inverted}], "cells": cells, "nets": nets, "rewires": rewires}
+
+
+# The design with the patch applied, in memory
+def patched_design(design, patch):
+    netlist = copy.copy(design.netlist)
+    netlist.instances = dict(design.netlist.instances)
+    for rewire in patch["rewires"]:
+        master, pins = netlist.instances[rewire["instance"]]
+        if design.find(pins[rewire["pin"]][0]) != rewire["old"]:
+            fail(f"pin {rewire['pin']} of {rewire['instance']} not on {rewire['old']}")
+        pins = dict(pins)
+        pins[rewire["pin"]] = [rewire["net"]]
+        netlist.instances[rewire["instance"]] = (master, pins)
+    for cell in patch["cells"]:
+        if cell["name"] in netlist.instances:
+            fail(f"instance {cell['name']} exists already")
+        if cell["master"] not in design.cells:
+            fail(f"no Liberty cell {cell['master']}")
+        netlist.instances[cell["name"]] = (cell["master"], {pin: [net] for pin, net in cell["pins"].items()})
+    return Design(netlist, design.cells)
+
+
+# Evaluate the flag flops' D pins in the patched design against the patched rule
+def check_patch(design, patch, sample):
+    patched = patched_design(design, patch)
+    expected = sample.expected("words_ready") & sample.expected("start_ok")
+    held = sample.expected("words_ready") & ~sample.expected("start_ok") & sample.mask
+    flops = [WORDS_READY] + [WORDS_READY_COPY.format(column) for column in range(COLUMNS)]
+    nets = [flop_data(patched, flop) for flop in flops]
+    values, _, _ = evaluate(patched, sample, nets)
+    for flop, net in zip(flops, nets):
+        compare(sample, f"patched D pin of {flop}", values[net], expected)
+    log(f"patched D pins of {len(flops)} flag flops equal words_ready_next & start_ok_next in all {len(sample.rows)} "
+        f"random states ({bin(expected).count('1')} high, {bin(held).count('1')} held by start_ok)")
 
 # Verilog name of a net: a plain identifier, a declared bus bit or an escaped name
 def verilog_name(netlist, net):
@@ -494,14 +664,14 @@ def write_patched(path, netlist, patch, out_path):
         instance = verilog_name(netlist, rewire["instance"]).strip()
         start = re.search(r"\s" + re.escape(instance) + r"\s*\(", text)
         if not start:
-            sys.exit(f"FAIL eco_read_gate: {instance} not found in {path}")
+            fail(f"{instance} not found in {path}")
         end = text.index(");", start.end())
         block = text[start.end():end]
         old = verilog_name(netlist, rewire["old"])
         pattern = r"\." + re.escape(rewire["pin"]) + r"\(\s*" + re.escape(old.strip()) + r"\s*\)"
         changed, count = re.subn(pattern, f".{rewire['pin']}({verilog_name(netlist, rewire['net'])})", block)
         if count != 1:
-            sys.exit(f"FAIL eco_read_gate: pin {rewire['pin']} of {instance} not on {rewire['old']}")
+            fail(f"pin {rewire['pin']} of {instance} not on {rewire['old']}")
         text = text[:start.end()] + changed + text[end:]
     lines = [f"  wire {verilog_name(netlist, net)};" for net in patch["nets"]]
     for cell in patch["cells"]:
@@ -551,6 +721,8 @@ def main():
     parser.add_argument("--tcl")
     parser.add_argument("--patched")
     parser.add_argument("--case", help="edit script that spoils the planned patch")
+    parser.add_argument("--samples", type=int, default=4096, help="random register states to evaluate")
+    parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
     for path in (args.json, args.tcl, args.patched):
@@ -564,14 +736,24 @@ def main():
     design = Design(netlist, cells)
     log(f"{len(netlist.instances)} instances, {len(design.driver)} driven nets")
 
-    points = find_read_points(design)
-    patch = plan_patch(design, points)
+    # Draw the register states
+    sample = Sample(design, args.samples, args.seed)
+    log(f"{len(sample.rows)} random states (seed {args.seed}) over {len(sample.registers)} register bits")
+
+    # Find and check the gate point and the next-value nets
+    point, inverted = find_gate_point(design, sample)
+    inputs, depth = start_inputs(design, sample)
+
+    # Plan the cells, spoil them for a bad case, and check the patched flags
+    patch = plan_patch(design, point, inverted, inputs, depth)
     if args.case:
         log(f"applying {args.case}")
         spec = importlib.util.spec_from_file_location("case", args.case)
         case = importlib.util.module_from_spec(spec)
         spec.loader.exec_module(case)
         patch = case.edit(patch, design)
+    check_patch(design, patch, sample)
+
     if args.json:
         with open(args.json, "w") as file:
             json.dump(patch, file, indent=1)
