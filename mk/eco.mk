@@ -43,6 +43,22 @@ eco-hold: eco-rtl
 	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 --top-module rx_fifo_hold_tb --Mdir $(ECO_DIR)/hold_sim -o rx_fifo_hold_tb $(ECO_HOLD_FILES) $(ECO_DIR)/tb/models/*.sv eco/rx_fifo_hold_tb.sv > $(ECO_DIR)/hold_sim.log 2>&1 || { tail -20 $(ECO_DIR)/hold_sim.log; exit 1; }
 	$(ECO_DIR)/hold_sim/rx_fifo_hold_tb
 
+# Plan the read gate on the base's synthesized netlist, with the SS Liberty that eco.tcl passes
+ECO_PLAN_NETLIST ?= $(BUILD_DIR)/synth.v
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_PLAN_LIBERTY = $(foreach vt,LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib.gz) $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) $(ECO_LIB_DIR)/fakeram_256x64.lib
+ECO_PLAN = $(CHECK_PYTHON) scripts/eco_read_gate.py --netlist $(ECO_PLAN_NETLIST) --liberty $(ECO_PLAN_LIBERTY)
+
+.PHONY: eco-plan eco-plan-selftest
+
+eco-plan: $(ECO_PLAN_NETLIST)
+	$(ECO_PLAN) --json $(ECO_DIR)/plan/eco_patch.json --tcl $(ECO_DIR)/plan/eco_patch.tcl --patched $(ECO_DIR)/plan/eco_patched.v
+
+# Show that the check of the patched flags fails on a start_ok input taken from the wrong bit
+eco-plan-selftest: $(ECO_PLAN_NETLIST)
+	$(call bad_case,$@,tests/cases/eco_read_gate_wrong_bit.py,eco_read_gate_wrong_bit,$(ECO_PLAN) --case tests/cases/eco_read_gate_wrong_bit.py,FAIL eco_read_gate: patched D pin of u_rx_fifo.words_ready differs)
+	@echo "PASS $@: every bad case failed"
+
 # ECO revision's own build: synthesis of the patched RTL and the layout on the base database
 ECO_BUILD_DIR := build/$(DESIGN)_eco
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
