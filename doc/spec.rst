@@ -1029,37 +1029,67 @@ fails, because the base reads a frame's first word once its second is stored.
 Gate in the netlist
 -------------------
 
-This section describes the planner as it was run on the earlier base
-netlists, in which the word rule was a net behind ``head_valid``,
-``stored_words`` and ``credits`` (run record 13). The base now registers the
-word rule as ``words_ready`` and its four column copies, so the gate point is
-the net that feeds those five registers, and ``start_ok_next`` is built from
-the next-state nets of ``frame_word``, ``head_valid`` and ``stored_words``.
-The planner has not been changed for that yet, and has not been run on the
-new base netlist.
+The base registers the word rule as ``words_ready`` and four column copies,
+so the ECO gates the one net that feeds those five flops. Every use of the
+rule, ``read_go`` and the credit count included, reads one of the flags, so a
+gate on that net gives every use the patched rule. Synthesis names every flop
+after its RTL register bit, so ``scripts/eco_read_gate.py`` finds the gate
+point by name. It starts at the D pins of ``u_rx_fifo.words_ready`` and
+``u_rx_fifo.g_column[0]`` to ``[3].words_ready_copy``, follows each back
+through buffers and inverters, and takes the first net that all five reach,
+in its polarity. If the five share no net, the planner stops with a FAIL
+line.
 
-The netlists have no net named ``read_go``, so the gate point is found by
-function. ``scripts/eco_read_gate.py`` takes the 16 registers that the read
-enable depends on by their RTL names (``credits``, ``stored_words`` and
-``head_valid`` of ``u_rx_fifo``, and ``g_slice[0].valid_seen`` and
-``ready_seen`` of ``u_rx_egress``). It evaluates every net whose cone ends at
-those registers for all 65,536 of their states, and looks for the nets that
-equal ``read_go`` or its word rule, the term
-``head_valid ? (stored_words != 0) : (stored_words > 1)`` that ``read_go``
-ANDs with ``credit_ok``. A net of either kind, in either polarity, is gated
-when no other such net lies in its input cone.
+Before the net is used, its function is checked. The planner evaluates the
+net's input cone bit-parallel over 4,096 random states of the registers in
+that cone (``--samples``, seed 1 unless ``--seed`` is given) and compares it
+with a reference written from the RTL, with the reset folded in:
 
-Synthesis uses the word rule by itself in the credit count as well as in
-``read_go``, so a gate on ``read_go`` alone would leave the credit count
-spending a credit on a held read. The word rule is therefore the gate point.
-``read_go`` and every other use follow from it, so ANDing ``start_ok`` into
-the word rule gives every use the patched read enable. In the base netlist there is one gate point, the output of the word
-rule's last OR gate, with two loads. In a first trial that gated the net of
-``read_go``, a trial equivalence run found the three ``credits`` registers
-alone different.
+.. code-block:: text
 
-``start_ok`` is built from the inverted outputs of the registers, and the
-gate takes over the gate point's loads. The patch adds 7 cells and no flop.
+   read_go          = (credits_left | (valid_seen & ready_seen)) & words_ready
+   read_last        = head_valid & (frame_word == head_bytes[15:5])
+   take             = read_go & read_last & head_valid
+   head_valid_next  = !rst_local & ((count != 0 & !(take & count == 1)) | push_valid)
+   stored_next      = stored_words + word_arrived - read_go          (10 bits)
+   words_ready_next = !rst_local & (head_valid_next ? stored_next != 0 : stored_next > 1)
+
+The reference reads the 49 register bits below, which the planner takes from
+the netlist by name. A register in the cone that is not one of them stops the
+planner with a FAIL line, and so does a single state in which the net and the
+reference differ. The states are drawn with more weight on the corners of the
+rules: word counts near 0 and near 12, queue counts of 0 and 1, a head frame
+on its last word, a ``frame_word`` of 2047, and reset in one state in eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Instance
+     - Registers
+     - Bits
+   * - ``u_rx_fifo``
+     - ``rst_local``, ``word_arrived``, ``push_valid``, ``words_ready``,
+       ``credits_left``
+     - 1 each
+   * - ``u_rx_fifo``
+     - ``stored_words``, ``frame_word``
+     - 10, 11
+   * - ``u_rx_fifo.u_queue``
+     - ``count``, ``head_valid``, ``head_bytes[15:5]``
+     - 9, 1, 11
+   * - ``u_rx_egress``
+     - ``g_slice[0].valid_seen``, ``ready_seen``
+     - 1 each
+
+``start_ok_next`` is built from the nets on the D pins of the ``frame_word``
+flops, of ``u_queue.head_valid`` and of ``stored_words[9:2]``, which carry
+their next values. The planner checks these 20 nets against the reference's
+next values first. ``stored_next`` is at least 12 when any of bits 9 to 4 is
+high or bits 3 and 2 both are. The 18 single terms are sorted by their logic
+depth behind the registers, and the deepest enters the last cell before the
+gate. The gate takes over the gate point's loads. The patch adds 6 L-Vt cells
+and no flop.
 
 .. list-table::
    :header-rows: 1
@@ -1068,24 +1098,76 @@ gate takes over the gate point's loads. The patch adds 7 cells and no flop.
    * - Cell
      - Type
      - Function
-   * - ``eco_read_hold_clear0`` to ``clear3``
-     - AND5x1, AND4x1
-     - High while ``frame_word``, ``head_valid`` and ``stored_words[9:4]``
-       are all 0, in four groups
-   * - ``eco_read_hold_clear``
-     - AND4x1
-     - The four groups together
+   * - ``eco_read_hold_start_any0`` to ``start_any2``
+     - OR5x1
+     - OR of the 15 shallowest terms, five each
+   * - ``eco_read_hold_start_any3``
+     - OR5x1
+     - OR of the three groups and the next two terms
    * - ``eco_read_hold_start_ok``
-     - OAI21x1
-     - ``start_ok``, low while ``clear`` is high and ``stored_words[3:2]``
-       is not 3
+     - AO211x2
+     - ``start_ok_next``: bits 3 and 2, the deepest term, or ``start_any3``
    * - ``eco_read_hold_gate0``
-     - AND2x2
-     - The word rule ANDed with ``start_ok``, driving the word rule's loads
+     - AND2x4
+     - The gate point's driver ANDed with ``start_ok_next``, driving the five
+       D pins
 
-A gate point of inverted polarity would take an OR2 with the complement of
-``start_ok`` (OA21x2) instead. The planner stops with a FAIL line if it finds
-no gate point.
+A gate point of inverted polarity takes AOI211x1 for the complement of
+``start_ok_next`` and an OR2 as the gate. The gate is sized for the point's
+fanout (AND2x2 up to 4 loads, AND2x4 up to 12).
+
+Last, the planner applies the patch to its copy of the netlist and evaluates
+the D pins of all five flag flops over the same states against
+``words_ready_next & start_ok_next``. It writes the patch (``--json``,
+``--tcl``, ``--patched``) only when they agree. A bad case
+(``--case tests/cases/eco_read_gate_wrong_bit.py``) moves the AO211's input
+from ``stored_words[2]`` to bit 1 and must stop with a FAIL line. ``make
+eco-plan`` runs the planner on the base's ``synth.v`` and writes the patch
+into ``build/elgon_gfpm/eco/plan``, and ``make eco-plan-selftest`` runs the
+bad case.
+
+The planner was run on the base's synthesized netlist (``synth.v``). It
+takes 18 s and 330 MB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Result
+   * - Gate point
+     - ``_123034_``, true polarity, driven by ``_219388_/Y`` (OR4x1), with
+       the five flag D pins as its only loads
+   * - Cone of the gate point
+     - 96 cells over all 49 register bits
+   * - Gate point against ``words_ready_next``
+     - Equal in 4,096 of 4,096 states (3,397 high)
+   * - Next-value nets against the reference
+     - 20 of 20 equal in every state
+   * - Terms by logic depth
+     - 9 to 15 cells, ``stored_words[9]`` deepest
+   * - Patched flags against ``words_ready_next & start_ok_next``
+     - Equal in 4,096 of 4,096 states (3,329 high, 68 held by ``start_ok``)
+   * - Cells added
+     - 6
+   * - Bad case ``eco_read_gate_wrong_bit``
+     - FAIL, differs in 29 of 4,096 states
+
+.. code-block:: text
+
+   eco_read_gate: gate point _123034_ (true) driven by _219388_/Y (OR4x1_ASAP7_75t_L)
+   eco_read_gate: patched D pins of 5 flag flops equal words_ready_next & start_ok_next in all 4096 random states (3329 high, 68 held by start_ok)
+   FAIL eco_read_gate: patched D pin of u_rx_fifo.words_ready differs from the reference in 29 of 4096 states, first with rst_local 0, stored_words 9, word_arrived 1, frame_word 0, count 0, push_valid 0, words_ready 0, credits_left 0, next stored_words 10, next head_valid 0 (netlist 1, reference 0)
+
+The patched netlist that the planner writes reads back into Yosys with every
+cell resolved (134,907 cells), and its five flag D pins equal the patched
+rule in another 8,192 states (seed 7). Two spoiled references were also
+tried: a word rule of ``stored_next > 2`` stops the check in 46 states, and a
+reference without ``head_bytes[5]`` stops it on that register. The random
+evaluation is not a proof. The proof is the sign-off's ``equiv`` check below.
+No simulation against a netlist synthesized from the patched RTL has been
+run, and the timing of the new cells, which put up to three cells behind the
+next-value nets, has not been analysed.
 
 Proof
 -----
@@ -1152,9 +1234,10 @@ moved to 300.
 The planner has been run on the synthesized netlists, and the
 sign-off's ``design`` and ``bench`` checks pass on the ECO configuration, the
 run ``eco_hold`` included (``signoff run signoff/elgon_gfpm_eco.toml --only
-design,bench``). The script has run through the global route on the base
-revision's final database (``ECO_UNTIL=global_route``, 2 min 37 s with 4
-threads, 4.4 GB). It found the same gate point there, placed the 7 cells
+design,bench``). With the planner of the earlier base, the script has run
+through the global route on that base's final database
+(``ECO_UNTIL=global_route``, 2 min 37 s with 4 threads, 4.4 GB). It found the
+same gate point there, placed the 7 cells
 within 0.92 um of their aims with no other cell moved, put back 426 of the
 455 fillers that it took out, and left global guides on all 28 changed nets.
 The sign-off ``frozen`` check on that global-routed database passed 11 of
