@@ -55,10 +55,35 @@ splitnets t:\$*dff* %co
 # the RTL keeps on purpose, such as the core reset retimed beside each unit, into one flop.
 setattr -set keep 1 t:\$*dff*
 
-# Map generic logic without recoding state machines, so that state registers keep their bits
-synth -top $design -flatten -noabc -nofsm
+# Map generic logic without recoding state machines, so that state registers keep their bits.
+# These are the steps of synth -flatten -noabc -nofsm with -keepdc on every optimization. Without
+# it, a register that only ever takes one value after reset is replaced by that value (the RX
+# egress's copies of tkeep[0]), and the netlist then has no register to match the RTL's.
+hierarchy -check -top $design
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+check
 chformal -remove
-opt
+opt -keepdc
 setattr -unset keep t:\$*DFF*
 
 # Name each flop after the register bit that it holds, and hide its own net. The port or signal
