@@ -68,7 +68,7 @@ keeps 108.0 ps at global route. It has not yet been routed or signed off.
 | Slew and port buffers | every item passes | 17 data pins over 320 ps at SS; 15 clock pins over 60 ps at TT; 3 inputs without a port buffer (runs/12); after the timing ECO every slew and port-buffer item of `electrical` passes, and 3 clock pins exceed 60 ps at TT (worst 61.5 ps) | sign-off `electrical` and `clocks`, runs/12, runs/15 | open |
 | Scan shift and reset checks | pass | 16 chains shift on the routed netlist; every control output known after reset | `scan-shift`, `x-check`, runs/12 | met |
 | Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc and lvs fail; rtl, ir, slack and clocks open (13,195 s, 8 jobs) | `make signoff`, runs/16 | open |
-| Functional ECO | signed off like the base | RTL and bench patches in `eco/`; 7 cells gate the RX word rule; the layout script has run through global route on the base's final database, not yet through detailed route | `make eco-hold`, bench run eco_hold, runs/13 | open |
+| Functional ECO | signed off like the base | RTL and bench patches in `eco/`; on run 16's base 7 cells gated the RX word rule, and the layout script ran through global route, not yet through detailed route; on the new base the word rule is a register, and `make eco-plan` plans 6 cells at the net into its five flops, checked in 4,096 random states | `make eco-hold`, bench run eco_hold, runs/13, `make eco-plan` | open |
 
 ## Building and testing
 
