@@ -100,11 +100,46 @@ and the eight clock gates. The copies sit within 4 um of each other near x =
 asked for a bound on that distance (E1). It is not set, because the column
 paths keep 108 ps or more with the copies where they are.
 
+Register names
+--------------
+
 ``signoff run --only rtl,equiv`` on a copy of the configuration that names
-``place.odb`` gave equiv 6 of 6 (compared with ``scan_en`` at 0).
+``place.odb`` gave equiv 6 of 6 (compared with ``scan_en`` at 0) and rtl 5
+of 6 (2,835 s), against 4 of 6 with 4,758 registers different in run 12::
+
+    FAIL  rtl          5 of 6 items passed, 2835 s
+            fail registers: 1 of 29908 registers' next states differ from the RTL: u_rx_egress.g_slice[7].out_slice[3]
+            note: 11 registers of the RTL have no partner: u_rx_egress.g_slice[7].skid[2][3], u_rx_egress.g_slice[7].skid[1][3], u_rx_egress.g_slice[7].skid[0][3], u_gfp_encap.u_line_packer.lead_unit[30], ...
+
+``tkeep[0]`` is 1 on every beat, so synthesis replaced the egress's three
+skid copies of it by the constant, and the output register that they feed
+had nothing in the netlist to pair with them. Synthesis now runs its generic
+steps with ``-keepdc`` (commit 9387424): 137,187 cells, 18,078 um2 and 29,960
+flops, against 134,901, 17,761 um2 and 29,421. On that netlist's floorplan
+database the check passes (``build/keepdc``)::
+
+    PASS  equiv        6 of 6 items passed, 85 s
+    PASS  rtl          6 of 6 items passed, 880 s
+
+The placement and the global route above are of the netlist before
+``-keepdc``. A second check of that netlist, with the three skid registers
+listed as moved by synthesis, was stopped to leave memory to the detailed
+route.
+
+Functional ECO
+--------------
+
+The RTL patch now ANDs ``start_ok_next`` into ``words_ready_next``, and
+``make eco-hold`` passes on it with the same release cycles. The planner
+(``make eco-plan``) finds the net into the five ``words_ready`` flops by
+name, checks it against the read rule in 4,096 random states, and plans 6
+cells (four OR5, an AO211 and an AND2) on the synthesized netlist. Its bad
+case fails (``make eco-plan-selftest``).
 
 Not yet run
 -----------
 
-The detailed route, fill, the timing ECO and the sign-off of this level. The
-hold misses after the tree are the scan hops of review item C4, as before.
+The placement and global route of the ``-keepdc`` netlist (the clean-clone
+CI places it), the detailed route, fill, the timing ECO and the sign-off of
+this level. The hold misses after the tree are the scan hops of review item
+C4, as before.

@@ -32,8 +32,10 @@ Each miss is listed in `signoff/pending`.
 Since run 16 the RTL has changed, so that layout is no longer the current
 level. The RX read enable is now registered one cycle ahead, with a copy of
 its two flags in each RX macro column, and synthesis keeps every RTL
-register's name (runs/17). The new level has been built through global route
-with no overflow: setup +17.2 ps at SS placed, +9.9 ps after the clock tree,
+register, under its own name, so that the sign-off's rtl check passes 6 of 6
+on the synthesized netlist's floorplan (runs/17). Built through global route
+from the synthesis just before its last change (`-keepdc`), the new level has
+no overflow, setup +17.2 ps at SS placed and +9.9 ps after the clock tree,
 and the RX read path into the macros, which missed by 43.8 ps in run 16,
 keeps 108.0 ps at global route. It has not yet been routed or signed off.
 
@@ -60,7 +62,7 @@ keeps 108.0 ps at global route. It has not yet been routed or signed off.
 | Scan | sixteen chains, one on `reg_clk` | 15 x 1,944 or 1,945 flops on `core_clk`, 99 on `reg_clk` | runs/09, runs/10 | met, chains longer than the plan's 1,000 |
 | SLVT share | at most 28% | 1.0% of the logic cells, routed, also after the timing ECO | `check-layout` in runs/12 and runs/15 | met |
 | Crossings, structure, equivalence, size, macros | every item passes | crossings 9/9, structure 7/7, equiv 6/6, size 2/2, macros 7/7 on the routed layout | sign-off, runs/12 | met |
-| Netlist against the RTL | every item passes | rtl 4 of 6: 4,758 next states and 592 macro inputs differ, where 4,025 RTL registers have no partner by name | sign-off `rtl`, runs/12 | open |
+| Netlist against the RTL | every item passes | rtl 4 of 6: 4,758 next states and 592 macro inputs differ, where 4,025 RTL registers have no partner by name (runs/12); with the register names kept, 5 of 6 on run 17's placement (one register, behind three constant skid bits); with `-keepdc` as well, 6 of 6 on the floorplan database | sign-off `rtl`, runs/12, runs/17 | met before layout, the routed level not yet rebuilt |
 | Constraints, taps, port budgets | no failing item | SIGNOFF PARTIAL, nothing failing (sdc 23/23, constrained 19/19, exceptions 3/3, placement 2/2) | `make early` on runs/10's placement, 1a70505 | met before routing |
 | Detailed route | no violation | 0 after the router's seventh iteration (3 h 33 min, 8 threads, 46.5 GB); the timing ECO's route of 25,023 nets left 10 by its own count (1 h 40 min after pin access, 44.9 GB); the sign-off's checker then finds 1,517 markers and 5 shorts on the whole layout; the second router session took 2,296 markers on 1,615 nets to 63 by its own count, and left 785 new ones beside the held nets | runs/12, runs/15, runs/16 | open |
 | DRC, LVS, grid, power, gate simulation | every item passes | drc 3/3, lvs 7/7, grid 7/7, power 4/4, gatesim 16/16 in runs/12; after the timing ECO drc 2/9 (the GDS lost the router's patches; 35 wires missing) and lvs 5/7 (one short, the same 35 wires); with the patches drc 140 markers (M4.S.2 120) and 4 shorts; after the second router session drc 64 (M4.S.2 58, M5.S.2 4, M2.S.6 2) and 11 shorts; grid, power and gatesim pass | sign-off, runs/12, runs/15, runs/16 | open |
