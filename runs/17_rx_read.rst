@@ -122,7 +122,10 @@ database the check passes (``build/keepdc``)::
     PASS  rtl          6 of 6 items passed, 880 s
 
 The placement and the global route above are of the netlist before
-``-keepdc``. A second check of that netlist, with the three skid registers
+``-keepdc``. The clean-clone CI run of commit b1b7138 placed the ``-keepdc``
+netlist: +6.6 ps at SS, TNS 0, 143,045 cells and 55.8% of the placeable area,
+with chains of up to 1,988 flops, and ``check-floorplan`` and its bad cases
+passed (77 minutes in all, beside the detailed route). A second check of that netlist, with the three skid registers
 listed as moved by synthesis, was stopped to leave memory to the detailed
 route.
 
@@ -139,7 +142,7 @@ case fails (``make eco-plan-selftest``).
 Not yet run
 -----------
 
-The placement and global route of the ``-keepdc`` netlist (the clean-clone
-CI places it), the detailed route, fill, the timing ECO and the sign-off of
+The clock tree and global route of the ``-keepdc`` netlist, the detailed
+route, fill, the timing ECO and the sign-off of
 this level. The hold misses after the tree are the scan hops of review item
 C4, as before.

@@ -90,8 +90,8 @@ data equal what the model writes, runs `signoff run signoff/elgon_gfpm.toml
 simulation in Icarus (and shows it failing on its bad cases), takes the flow
 through placement, holds the placed design to the floorplan and scan targets
 (and shows that check failing on each bad case in `tests/cases/`), and runs
-`signoff --early` on the placed database. It took 41 minutes on this machine
-from a clean clone of a868605. Icarus Verilog is needed besides the tools
+`signoff --early` on the placed database. It took 77 minutes on this machine
+from a clean clone of b1b7138, beside a detailed route of eight threads. Icarus Verilog is needed besides the tools
 above.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS: the
