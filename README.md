@@ -29,6 +29,16 @@ for the last setup and hold misses is written; its run was stopped during
 the router's pin access.
 Each miss is listed in `signoff/pending`.
 
+Since run 16 the RTL has changed, so that layout is no longer the current
+level. The RX read enable is now registered one cycle ahead, with a copy of
+its two flags in each RX macro column, and synthesis keeps every RTL
+register, under its own name, so that the sign-off's rtl check passes 6 of 6
+on the synthesized netlist's floorplan (runs/17). Built through global route
+from the synthesis just before its last change (`-keepdc`), the new level has
+no overflow, setup +17.2 ps at SS placed and +9.9 ps after the clock tree,
+and the RX read path into the macros, which missed by 43.8 ps in run 16,
+keeps 108.0 ps at global route. It has not yet been routed or signed off.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit | Status |
@@ -37,22 +47,22 @@ Each miss is listed in `signoff/pending`.
 | Bench on the RTL | every run passes | 8 of 8 runs pass (12 items) | sign-off `bench`, 4f6acd5 | met |
 | Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | sign-off `coverage`, 4f6acd5 | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 96.7% and 95%, 2 survivors argued in `signoff/pending` | sign-off `mutants`, 4f6acd5 | met |
-| Core clock at SS, placed, with scan, OCV and uncertainty | WNS better than -44 ps | -33.0 ps, TNS -0.38 ns | runs/07, 6fc3f84 | met |
-| Core clock at SS after the clock tree | slack not negative | -40.0 ps (pin at the east end), -26.2 ps (pin at the middle) | runs/09 4f6acd5, runs/10 1a70505 | open |
-| Core clock at SS after global route | slack not negative | -40.8 ps (reset inputs), -33.6 ps (TX queue into the encapsulator), -11.7 ps | runs/09, runs/10, runs/11 | open |
+| Core clock at SS, placed, with scan, OCV and uncertainty | WNS better than -44 ps | -33.0 ps, TNS -0.38 ns; +17.2 ps, TNS 0, timing-driven | runs/07 6fc3f84, runs/17 e19b564 | met |
+| Core clock at SS after the clock tree | slack not negative | -40.0 ps (pin at the east end), -26.2 ps (pin at the middle); +9.9 ps with timing-driven placement | runs/09 4f6acd5, runs/10 1a70505, runs/17 e19b564 | met, not yet routed |
+| Core clock at SS after global route | slack not negative | -40.8 ps (reset inputs), -33.6 ps (TX queue into the encapsulator), -11.7 ps; +0.1 ps after repair on the global routes and -24.3 ps on placement estimates (`client_rx_tready`), RX read into the macros +108.0 ps | runs/09, runs/10, runs/11, runs/17 | open |
 | Core clock at SS, routed | slack not negative | -30.5 ps, 30 endpoints (RX read address into the west macros; the SRAM view is typical only); -43.8 ps, 26 endpoints, after the timing ECO (runs/15, and the whole run of runs/16) | sign-off `slack`, runs/12 1daddf4, runs/15, runs/16 | open |
 | Hold | slack not negative | -62.0 ps and -41.4 ps at FF after the clock tree; -122.6 ps at global route; routed: -124.1 ps at SS, -119.9 ps at FF (1,500 endpoints); after the timing ECO -13.8 ps at SS, -44.5 ps at TT, -64.7 ps at FF (106 endpoints), also in the whole run of runs/16 | runs/09, runs/10, runs/11, sign-off `slack` in runs/12, runs/15 and runs/16 | open |
 | Clock insertion delay at SS | under 300 ps | 392 to 620 ps, 330 to 550 ps with the pin at the middle | runs/09, runs/10 | open |
 | SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps after the clock tree with the pin at the middle, 129.8 ps on the routed wires; 111.8 ps at SS (89.6 ps at FF) after the timing ECO, routed; 117.3 ps at SS after its second router session | runs/09, runs/10, runs/14, `check-layout` in runs/15 and runs/16 | open |
 | Global route | no overflow | no overflow, 1,492,307 um with half of M2 left to pin access | runs/11 | met |
-| Cell count | about 50,000 (plan) | 134,052 synthesized, 142,460 placed, 161,464 at global route | runs/10 | over the plan, within the size bar |
+| Cell count | about 50,000 (plan) | 134,052 synthesized, 142,460 placed, 161,464 at global route (runs/10); 134,901 synthesized, 140,804 placed, 155,655 at global route (runs/17) | runs/10, runs/17 | over the plan, within the size bar |
 | Utilization of the placeable area | 48% at start, at most 65% | 57.3% placed, 61.3% routed, 63.5% after the timing ECO (fillers aside) | runs/10, `check-layout` in runs/12 and runs/15 | met |
 | Outline | about 4.5:1, east-west | 482.2 x 110.4 um die (4.4:1) | runs/09, runs/10 | met |
 | Pins | client west, framer east, the rest north, none south | as specified | CI floorplan check | met |
 | Scan | sixteen chains, one on `reg_clk` | 15 x 1,944 or 1,945 flops on `core_clk`, 99 on `reg_clk` | runs/09, runs/10 | met, chains longer than the plan's 1,000 |
 | SLVT share | at most 28% | 1.0% of the logic cells, routed, also after the timing ECO | `check-layout` in runs/12 and runs/15 | met |
 | Crossings, structure, equivalence, size, macros | every item passes | crossings 9/9, structure 7/7, equiv 6/6, size 2/2, macros 7/7 on the routed layout | sign-off, runs/12 | met |
-| Netlist against the RTL | every item passes | rtl 4 of 6: 4,758 next states and 592 macro inputs differ, where 4,025 RTL registers have no partner by name | sign-off `rtl`, runs/12 | open |
+| Netlist against the RTL | every item passes | rtl 4 of 6: 4,758 next states and 592 macro inputs differ, where 4,025 RTL registers have no partner by name (runs/12); with the register names kept, 5 of 6 on run 17's placement (one register, behind three constant skid bits); with `-keepdc` as well, 6 of 6 on the floorplan database | sign-off `rtl`, runs/12, runs/17 | met before layout, the routed level not yet rebuilt |
 | Constraints, taps, port budgets | no failing item | SIGNOFF PARTIAL, nothing failing (sdc 23/23, constrained 19/19, exceptions 3/3, placement 2/2) | `make early` on runs/10's placement, 1a70505 | met before routing |
 | Detailed route | no violation | 0 after the router's seventh iteration (3 h 33 min, 8 threads, 46.5 GB); the timing ECO's route of 25,023 nets left 10 by its own count (1 h 40 min after pin access, 44.9 GB); the sign-off's checker then finds 1,517 markers and 5 shorts on the whole layout; the second router session took 2,296 markers on 1,615 nets to 63 by its own count, and left 785 new ones beside the held nets | runs/12, runs/15, runs/16 | open |
 | DRC, LVS, grid, power, gate simulation | every item passes | drc 3/3, lvs 7/7, grid 7/7, power 4/4, gatesim 16/16 in runs/12; after the timing ECO drc 2/9 (the GDS lost the router's patches; 35 wires missing) and lvs 5/7 (one short, the same 35 wires); with the patches drc 140 markers (M4.S.2 120) and 4 shorts; after the second router session drc 64 (M4.S.2 58, M5.S.2 4, M2.S.6 2) and 11 shorts; grid, power and gatesim pass | sign-off, runs/12, runs/15, runs/16 | open |
@@ -60,7 +70,7 @@ Each miss is listed in `signoff/pending`.
 | Slew and port buffers | every item passes | 17 data pins over 320 ps at SS; 15 clock pins over 60 ps at TT; 3 inputs without a port buffer (runs/12); after the timing ECO every slew and port-buffer item of `electrical` passes, and 3 clock pins exceed 60 ps at TT (worst 61.5 ps) | sign-off `electrical` and `clocks`, runs/12, runs/15 | open |
 | Scan shift and reset checks | pass | 16 chains shift on the routed netlist; every control output known after reset | `scan-shift`, `x-check`, runs/12 | met |
 | Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc and lvs fail; rtl, ir, slack and clocks open (13,195 s, 8 jobs) | `make signoff`, runs/16 | open |
-| Functional ECO | signed off like the base | RTL and bench patches in `eco/`; 7 cells gate the RX word rule; the layout script has run through global route on the base's final database, not yet through detailed route | `make eco-hold`, bench run eco_hold, runs/13 | open |
+| Functional ECO | signed off like the base | RTL and bench patches in `eco/`; on run 16's base 7 cells gated the RX word rule, and the layout script ran through global route, not yet through detailed route; on the new base the word rule is a register, and `make eco-plan` plans 6 cells at the net into its five flops, checked in 4,096 random states | `make eco-hold`, bench run eco_hold, runs/13, `make eco-plan` | open |
 
 ## Building and testing
 
@@ -80,8 +90,8 @@ data equal what the model writes, runs `signoff run signoff/elgon_gfpm.toml
 simulation in Icarus (and shows it failing on its bad cases), takes the flow
 through placement, holds the placed design to the floorplan and scan targets
 (and shows that check failing on each bad case in `tests/cases/`), and runs
-`signoff --early` on the placed database. It took 41 minutes on this machine
-from a clean clone of a868605. Icarus Verilog is needed besides the tools
+`signoff --early` on the placed database. It took 77 minutes on this machine
+from a clean clone of b1b7138, beside a detailed route of eight threads. Icarus Verilog is needed besides the tools
 above.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS: the
@@ -120,6 +130,9 @@ sign-off run's jobs and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 Other targets: `make synth`, `floorplan`, `pdn`, `place` (each stage is reused
 when the content of its inputs is unchanged), `lint`, `model-test`,
 `function`, `mutants`, `check-floorplan`, `early`. Builds go to `build/`.
+Placement is timing-driven; `make place TIMING_DRIVEN=0` places for wirelength
+alone, which left the TX frame queue's loop through the encapsulator 72.6 ps
+short in run 17.
 `make final FINAL_FROM=fill` takes the final database from the filled route
 and skips the timing ECO. `make closure_eco` runs the closure ECO on the timing
 ECO's database (delay cells at the hold misses that remain, Vt swaps and
