@@ -125,7 +125,11 @@ The placement and the global route above are of the netlist before
 ``-keepdc``. The clean-clone CI run of commit b1b7138 placed the ``-keepdc``
 netlist: +6.6 ps at SS, TNS 0, 143,045 cells and 55.8% of the placeable area,
 with chains of up to 1,988 flops, and ``check-floorplan`` and its bad cases
-passed (77 minutes in all, beside the detailed route). A second check of that netlist, with the three skid registers
+passed (77 minutes in all, beside the detailed route). Its synthesis gave
+18,070 um2 and a core of 482.3 x 106.9 um, where the same commit's synthesis
+in this checkout gave 18,078 um2 and 481.2 x 107.2 um. The two syntheses do
+not repeat each other exactly. The folder that the sources are read from is
+one difference between them; the cause was not traced. A second check of that netlist, with the three skid registers
 listed as moved by synthesis, was stopped to leave memory to the detailed
 route.
 
