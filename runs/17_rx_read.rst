@@ -1,8 +1,8 @@
 17 RX read enable registered ahead, with register names kept
 ==============================================================
 
-``make global_route`` at commit e19b564, from a new synthesis, with
-``signoff run --only rtl,equiv`` on the placed database. The level of run 16
+``make global_route`` and ``make route`` at commit e19b564, from a new
+synthesis, with ``signoff run --only rtl,equiv`` on the placed database. The level of run 16
 is not carried over: every stage ran again.
 
 Cause
@@ -100,6 +100,55 @@ and the eight clock gates. The copies sit within 4 um of each other near x =
 asked for a bound on that distance (E1). It is not set, because the column
 paths keep 108 ps or more with the copies where they are.
 
+Detailed route
+--------------
+
+``make route`` on the global route above, eight threads, beside the other runs
+of this record for its first two hours: 11,707 s in all, with a memory peak of
+46.4 GB. It ended with no violation and no antenna violation, 1,165,386 um of
+wire and 1,644,843 vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Minutes
+     - Violations after it (run 11)
+   * - 0
+     - 52.8
+     - 48,349 (51,647)
+   * - 1
+     - 58.1
+     - 8,045 (9,318)
+   * - 2
+     - 39.3
+     - 6,365 (7,588)
+   * - 3
+     - 18.9
+     - 236 (194)
+   * - 4
+     - 2.5
+     - 13
+   * - 5
+     - 0.4
+     - 0
+
+A separate OpenROAD session opened ``route.odb`` without the SDC, extracted
+the wires as the flow does, read the SDC after them, and timed the func mode
+before any timing ECO::
+
+    routed: setup -6.0 ps (TNS -6.0 ps) at SS, hold -129.2 ps at SS, -140.0 ps at FF
+
+The one setup miss is ``u_rx_fifo.u_queue.head_bytes[0]``. The worst path
+into the RX macros' controls is the ``out_credit`` leg, with +83.5 ps; it
+missed by 43.8 ps in run 16 after the timing ECO. The SRAM branch leads that
+macro's writers by about 145 ps here, which the timing ECO sets back::
+
+    496.1 ^ u_rx_egress.ready_seen/CLK (SDFHx1_ASAP7_75t_L)
+   1081.7 ^ u_rx_fifo.u_banks.g_column[3].u_odd.u_macro/addr_in[7] (fakeram_256x64)
+   1240.2   u_rx_fifo.u_banks.g_column[3].u_odd.u_macro/clk, propagated
+     83.5   slack (MET)
+
 Register names
 --------------
 
@@ -146,7 +195,6 @@ case fails (``make eco-plan-selftest``).
 Not yet run
 -----------
 
-The clock tree and global route of the ``-keepdc`` netlist, the detailed
-route, fill, the timing ECO and the sign-off of
-this level. The hold misses after the tree are the scan hops of review item
-C4, as before.
+The clock tree, global and detailed route of the ``-keepdc`` netlist. For
+this run's route, the fill, the timing ECO and the sign-off. The hold misses
+after the tree are the scan hops of review item C4, as before.

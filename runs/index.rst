@@ -183,11 +183,11 @@ standard cells, macros aside. Overflow is that of global routing.
      - 23,309
    * - `17 RX read enable registered ahead, with register names kept <17_rx_read.rst>`_
      - e19b564
-     - new synthesis to global route
-     - +17.2 (placed, timing-driven); +9.9 (clock tree); -24.3 at global route on placement estimates, +0.1 on the global routes; RX read into the macros +108.0
-     - 0.0; 0.0; -0.53
-     - -44.8 (FF, clock tree); -136.5 (FF, global route)
+     - new synthesis to detailed route
+     - +17.2 (placed, timing-driven); +9.9 (clock tree); -24.3 at global route on placement estimates, +0.1 on the global routes; -6.0 routed, before any ECO; RX read into the macros +108.0 and +83.5 routed
+     - 0.0; 0.0; -0.53; -0.006
+     - -44.8 (FF, clock tree); -136.5 (FF, global route); -140.0 (FF, routed)
      - 0
-     - not run
+     - 0 (router, after iteration 5)
      - 140,804 placed; 155,655 at global route
      - 17,761 synthesized

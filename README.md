@@ -37,7 +37,10 @@ on the synthesized netlist's floorplan (runs/17). Built through global route
 from the synthesis just before its last change (`-keepdc`), the new level has
 no overflow, setup +17.2 ps at SS placed and +9.9 ps after the clock tree,
 and the RX read path into the macros, which missed by 43.8 ps in run 16,
-keeps 108.0 ps at global route. It has not yet been routed or signed off.
+keeps 108.0 ps at global route. Its detailed route ended with no violation
+(3 h 15 min), and on the extracted wires, before any timing ECO, setup is
+-6.0 ps at SS on one endpoint and the RX read path keeps 83.5 ps. Hold (-140.0
+ps at FF) waits for the timing ECO, and the level has not been signed off.
 
 ## Targets and results
 
@@ -50,7 +53,7 @@ keeps 108.0 ps at global route. It has not yet been routed or signed off.
 | Core clock at SS, placed, with scan, OCV and uncertainty | WNS better than -44 ps | -33.0 ps, TNS -0.38 ns; +17.2 ps, TNS 0, timing-driven | runs/07 6fc3f84, runs/17 e19b564 | met |
 | Core clock at SS after the clock tree | slack not negative | -40.0 ps (pin at the east end), -26.2 ps (pin at the middle); +9.9 ps with timing-driven placement | runs/09 4f6acd5, runs/10 1a70505, runs/17 e19b564 | met, not yet routed |
 | Core clock at SS after global route | slack not negative | -40.8 ps (reset inputs), -33.6 ps (TX queue into the encapsulator), -11.7 ps; +0.1 ps after repair on the global routes and -24.3 ps on placement estimates (`client_rx_tready`), RX read into the macros +108.0 ps | runs/09, runs/10, runs/11, runs/17 | open |
-| Core clock at SS, routed | slack not negative | -30.5 ps, 30 endpoints (RX read address into the west macros; the SRAM view is typical only); -43.8 ps, 26 endpoints, after the timing ECO (runs/15, and the whole run of runs/16) | sign-off `slack`, runs/12 1daddf4, runs/15, runs/16 | open |
+| Core clock at SS, routed | slack not negative | -30.5 ps, 30 endpoints (RX read address into the west macros; the SRAM view is typical only); -43.8 ps, 26 endpoints, after the timing ECO (runs/15, and the whole run of runs/16); -6.0 ps on one endpoint before any ECO, RX read path +83.5 ps (runs/17) | sign-off `slack`, runs/12 1daddf4, runs/15, runs/16, runs/17 | open |
 | Hold | slack not negative | -62.0 ps and -41.4 ps at FF after the clock tree; -122.6 ps at global route; routed: -124.1 ps at SS, -119.9 ps at FF (1,500 endpoints); after the timing ECO -13.8 ps at SS, -44.5 ps at TT, -64.7 ps at FF (106 endpoints), also in the whole run of runs/16 | runs/09, runs/10, runs/11, sign-off `slack` in runs/12, runs/15 and runs/16 | open |
 | Clock insertion delay at SS | under 300 ps | 392 to 620 ps, 330 to 550 ps with the pin at the middle | runs/09, runs/10 | open |
 | SRAM clock lead at SS | 100 to 110 ps | 70.2 ps (pin at the east end), 105.3 ps after the clock tree with the pin at the middle, 129.8 ps on the routed wires; 111.8 ps at SS (89.6 ps at FF) after the timing ECO, routed; 117.3 ps at SS after its second router session | runs/09, runs/10, runs/14, `check-layout` in runs/15 and runs/16 | open |
@@ -64,7 +67,7 @@ keeps 108.0 ps at global route. It has not yet been routed or signed off.
 | Crossings, structure, equivalence, size, macros | every item passes | crossings 9/9, structure 7/7, equiv 6/6, size 2/2, macros 7/7 on the routed layout | sign-off, runs/12 | met |
 | Netlist against the RTL | every item passes | rtl 4 of 6: 4,758 next states and 592 macro inputs differ, where 4,025 RTL registers have no partner by name (runs/12); with the register names kept, 5 of 6 on run 17's placement (one register, behind three constant skid bits); with `-keepdc` as well, 6 of 6 on the floorplan database | sign-off `rtl`, runs/12, runs/17 | met before layout, the routed level not yet rebuilt |
 | Constraints, taps, port budgets | no failing item | SIGNOFF PARTIAL, nothing failing (sdc 23/23, constrained 19/19, exceptions 3/3, placement 2/2) | `make early` on runs/10's placement, 1a70505 | met before routing |
-| Detailed route | no violation | 0 after the router's seventh iteration (3 h 33 min, 8 threads, 46.5 GB); the timing ECO's route of 25,023 nets left 10 by its own count (1 h 40 min after pin access, 44.9 GB); the sign-off's checker then finds 1,517 markers and 5 shorts on the whole layout; the second router session took 2,296 markers on 1,615 nets to 63 by its own count, and left 785 new ones beside the held nets | runs/12, runs/15, runs/16 | open |
+| Detailed route | no violation | 0 after the router's seventh iteration (3 h 33 min, 8 threads, 46.5 GB); 0 after the sixth in run 17 (3 h 15 min, 46.4 GB); the timing ECO's route of 25,023 nets left 10 by its own count (1 h 40 min after pin access, 44.9 GB); the sign-off's checker then finds 1,517 markers and 5 shorts on the whole layout; the second router session took 2,296 markers on 1,615 nets to 63 by its own count, and left 785 new ones beside the held nets | runs/12, runs/15, runs/16 | open |
 | DRC, LVS, grid, power, gate simulation | every item passes | drc 3/3, lvs 7/7, grid 7/7, power 4/4, gatesim 16/16 in runs/12; after the timing ECO drc 2/9 (the GDS lost the router's patches; 35 wires missing) and lvs 5/7 (one short, the same 35 wires); with the patches drc 140 markers (M4.S.2 120) and 4 shorts; after the second router session drc 64 (M4.S.2 58, M5.S.2 4, M2.S.6 2) and 11 shorts; grid, power and gatesim pass | sign-off, runs/12, runs/15, runs/16 | open |
 | Static IR drop | at most 3% | 4.54% on VDD, 4.22% on VSS, at the RX macros; 4.55% and 4.23% after the timing ECO | sign-off `ir`, runs/12, runs/15, runs/16 | open |
 | Slew and port buffers | every item passes | 17 data pins over 320 ps at SS; 15 clock pins over 60 ps at TT; 3 inputs without a port buffer (runs/12); after the timing ECO every slew and port-buffer item of `electrical` passes, and 3 clock pins exceed 60 ps at TT (worst 61.5 ps) | sign-off `electrical` and `clocks`, runs/12, runs/15 | open |
