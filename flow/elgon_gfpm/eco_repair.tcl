@@ -17,7 +17,7 @@ file mkdir $report_dir
 # Settings of this ECO
 set sram_lead_window {100.0 110.0}
 set sram_lead_aim 104.0
-set clock_slew_aim 52.0
+set clock_slew_aim 50.0
 set unbuffered_ports {core_rst_n reg_rst_n framer_rx_data[105]}
 set port_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10.0
@@ -99,75 +99,149 @@ if {$lead < $lead_low + 1.0 || $lead > $lead_high - 1.0} {
 set lead [sram_lead SS]
 puts [format "timing ECO: SRAM branch leads by %.1f ps at SS, %.1f ps at FF" $lead [sram_lead FF]]
 
-# 2. Clock leaves whose far pins see a slow edge (the clock-pin limit is 60 ps at TT, and the
-# routed leaves run about 10% slower at SS). Such a leaf is long: the slew is the wire's, the same
-# at SS and FF. A copy of its buffer, fed from the same net, takes the pins of the far half.
+# 2. Clock pins that see a slow edge (the sign-off's limit is 60 ps at TT). On run 21's level
+# 227 of 30,064 clock pins were over it at TT on the global routes, up to 202 ps: five gates on
+# one net that the gate copies and the leaf balancing stretched over 268 um, and leaves of up to
+# 40 registers whose wires ran long. Such slew is the wire's, about the same at SS and TT. Each net
+# of the clock network with a clock pin over the aim at SS is mended once, on its routed slews:
+# a net under a clock gate gets a larger gate; a net under a buffer keeps the group of sinks
+# nearest the buffer, and every other group of sinks within 30 um gets a copy of the buffer at
+# its centre, fed from the buffer's own input. The SRAM branch keeps the lead set above.
 # The worst slew at a pin over both corners, in ps
 proc pin_slew {name} {
   return [expr {[get_property [get_pins $name] slew_max] * 1.0}]
 }
-set split_leaves 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-  set driver ""
-  set sinks {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver $term
-    } elseif {[[$term getMTerm] getName] eq "CLK" && ![[[$term getInst] getMaster] isBlock]} {
-      lappend sinks $term
+# Nets of the clock network, from the clock ports through buffers, inverters and clock gates
+proc eco_clock_nets {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending [lmap port $ports { [$block findBTerm $port] getNet }]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
     }
   }
-  if {$driver eq "" || [llength $sinks] < 4} continue
-  set driver_inst [$driver getInst]
-  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
-  set worst 0.0
-  foreach term $sinks {
-    set slew [pin_slew [[$term getInst] getName]/CLK]
-    if {$slew > $worst} { set worst $slew }
-  }
-  if {$worst <= $clock_slew_aim} continue
-
-  # Two groups by place along the leaf, split at the widest gap in x after sorting
-  set placed [lsort -integer -index 0 [lmap term $sinks { list [lindex [[$term getInst] getLocation] 0] [lindex [[$term getInst] getLocation] 1] $term }]]
-  set driver_x [lindex [$driver_inst getLocation] 0]
-  set widest -1
-  set cut 0
-  for {set i 1} {$i < [llength $placed]} {incr i} {
-    set gap [expr {[lindex $placed $i 0] - [lindex $placed [expr {$i - 1}] 0]}]
-    if {$gap > $widest} { set widest $gap; set cut $i }
-  }
-  set left [lrange $placed 0 [expr {$cut - 1}]]
-  set right [lrange $placed $cut end]
-  # If no gap stands out, halve the leaf
-  if {$widest < 5 * $dbu || [llength $left] < 2 || [llength $right] < 2} {
-    set cut [expr {[llength $placed] / 2}]
-    set left [lrange $placed 0 [expr {$cut - 1}]]
-    set right [lrange $placed $cut end]
-  }
-  # The group farther from the buffer moves to the copy
-  set left_x [expr {[tcl::mathop::+ {*}[lmap item $left { lindex $item 0 }]] / double([llength $left])}]
-  set right_x [expr {[tcl::mathop::+ {*}[lmap item $right { lindex $item 0 }]] / double([llength $right])}]
-  set far [expr {abs($left_x - $driver_x) > abs($right_x - $driver_x) ? $left : $right}]
-  set far_x [expr {round([tcl::mathop::+ {*}[lmap item $far { lindex $item 0 }]] / double([llength $far]))}]
-  set far_y [expr {round([tcl::mathop::+ {*}[lmap item $far { lindex $item 1 }]] / double([llength $far]))}]
-
-  set name [$driver_inst getName]_split
-  set input_net [[$driver_inst findITerm A] getNet]
-  set master [[$driver_inst getMaster] getName]
-  add_clock_buffer $name $master [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}]
-  connect_pin [$input_net getName] $name/A
-  foreach item $far {
-    set term [lindex $item 2]
-    set pin [[$term getInst] getName]/CLK
-    disconnect_pin [$net getName] $pin
-    connect_pin ${name}_out $pin
-  }
-  incr split_leaves
-  puts [format "timing ECO: leaf %s, worst clock pin %.1f ps at SS, %d of %d pins moved to %s at (%.1f, %.1f) um" \
-    [$net getName] $worst [llength $far] [llength $sinks] $name [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}]]
+  return $nets
 }
-puts "timing ECO: $split_leaves clock leaves split"
+# Split a list of {iterm x y} by halving along the longer side until each group spans at most
+# diameter um and holds at most limit sinks
+proc eco_split_sinks {sinks diameter limit} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && max($width, $height) <= $diameter)} { return [list $sinks] }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $diameter $limit] \
+    [eco_split_sinks [lrange $sorted $half end] $diameter $limit]]
+}
+set clock_split_diameter 30.0
+set clock_split_limit 24
+set split_nets 0
+set split_copies 0
+set larger_gates 0
+set slow_pins 0
+foreach net [eco_clock_nets {core_clk reg_clk}] {
+  if {[string match sram_clock_* [$net getName]]} continue
+  set driver ""
+  set sinks {}
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver $term; continue }
+    if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+    set pin [[$term getInst] getName]/[[$term getMTerm] getName]
+    if {[[$term getMTerm] getName] eq "CLK"} {
+      set slew [pin_slew $pin]
+      if {$slew > $clock_slew_aim} { incr slow_pins }
+      set worst [expr {max($worst, $slew)}]
+    }
+    set box [[$term getInst] getBBox]
+    lappend sinks [list $term [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  if {$driver eq "" || $worst <= $clock_slew_aim} continue
+  set driver_inst [$driver getInst]
+  set master [[$driver_inst getMaster] getName]
+
+  # Under a clock gate: the gate two sizes up, or one where the miss is small
+  if {[string match ICG* $master]} {
+    regexp {^ICGx([0-9]+)[^_]*(_.*)$} $master -> size suffix
+    set size [expr {$worst > 1.4 * $clock_slew_aim ? max($size + 2, 4) : max($size + 1, 3)}]
+    set size [expr {min($size, 5)}]
+    set larger ICGx$size$suffix
+    if {$larger ne $master && [llength [get_lib_cells */$larger]]} {
+      replace_cell [$driver_inst getName] [lindex [get_lib_cells */$larger] 0]
+      incr larger_gates
+      puts [format "timing ECO: net %s, worst clock pin %.1f ps at SS, gate %s now %s" [$net getName] $worst [$driver_inst getName] $larger]
+    }
+    continue
+  }
+  if {![regexp {^(BUF|INV)} $master]} continue
+
+  # Under a buffer: copies for the groups away from it
+  set groups [eco_split_sinks $sinks $clock_split_diameter $clock_split_limit]
+  set box [$driver_inst getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set centres [lmap group $groups {
+    list [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group])}] \
+      [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group])}]
+  }]
+  set nearest 0
+  set best 1e9
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    lassign [lindex $centres $i] cx cy
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance < $best} { set best $distance; set nearest $i }
+  }
+  # One compact group far from its buffer: a copy beside the group takes it all
+  if {[llength $groups] == 1} {
+    if {$best <= $clock_split_diameter / 2} {
+      puts [format "timing ECO: net %s, worst clock pin %.1f ps at SS, one compact group beside its buffer, left as it is" [$net getName] $worst]
+      continue
+    }
+    set nearest -1
+  }
+  set input_net [[$driver_inst findITerm A] getNet]
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    if {$i == $nearest} continue
+    lassign [lindex $centres $i] cx cy
+    set name [$driver_inst getName]_split$i
+    add_clock_buffer $name $master $cx $cy
+    connect_pin [$input_net getName] $name/A
+    foreach sink [lindex $groups $i] {
+      set term [lindex $sink 0]
+      set pin [[$term getInst] getName]/[[$term getMTerm] getName]
+      disconnect_pin [$net getName] $pin
+      connect_pin ${name}_out $pin
+    }
+    incr split_copies
+  }
+  incr split_nets
+  puts [format "timing ECO: net %s, worst clock pin %.1f ps at SS, %d sinks in %d groups, %d copies of %s" \
+    [$net getName] $worst [llength $sinks] [llength $groups] [expr {$nearest < 0 ? 1 : [llength $groups] - 1}] [$driver_inst getName]]
+  # A buffer left without sinks goes, with its net
+  if {$nearest < 0} {
+    set name [$driver_inst getName]
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $net
+    puts "timing ECO: $name removed, its sinks moved to its copy"
+  }
+}
+puts "timing ECO: $slow_pins clock pins over $clock_slew_aim ps at SS; $split_nets clock nets split by $split_copies buffer copies, $larger_gates clock gates enlarged"
 
 # The routed wires time every net that stands. The resizer has no estimate for a net that it
 # changes here: it lost the old wire's delay with each hold buffer, and read no global route on
