@@ -218,8 +218,9 @@ early: $(PLACED_STAGE)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
+# check-eco-wires reads the held-wire timing ECO, so it runs only when the final database comes from it.
 PROJECT_CHECKS := check-layout check-layout-selftest scan-shift scan-shift-selftest x-check x-check-selftest \
-  check-eco-wires check-eco-wires-selftest
+  $(if $(filter timing_eco,$(FINAL_FROM)),check-eco-wires check-eco-wires-selftest)
 PROJECT_CHECK_JOBS ?= 3
 signoff: final
 	@status=0; \
