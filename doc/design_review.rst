@@ -396,7 +396,13 @@ Review of the rebuilt clock tree
      - Not made. The SDC sets no clock-path slew limit, and the sign-off's
        ``clocks`` check judges clock pins at 60 ps at TT, where the copy
        passes by this case's own figure. The trial tree of run 21 had no
-       clock pin over 60 ps at TT on placement estimates.
+       clock pin over 60 ps at TT on placement estimates. The tree as built
+       in run 21 does: on run 22's global routes, 227 of 30,064 clock pins
+       are over 60 ps at TT, up to 202 ps, most on nets that the gate
+       copies and the leaf balancing stretched after the tree builder ran
+       (run 22). The timing ECO now mends clock pins over 50 ps at SS
+       with buffer copies and larger gates; the tree stage itself still
+       has no slew limit.
    * - T2
      - A gate's clock pin arrives before its registers' pins, and delay
        cells put below the gate move the registers later still. The enable
