@@ -510,3 +510,89 @@ Review of the denser power grid
        from the east edge). The 0.4 um pair spacing is kept, as in the grid
        that passed the sign-off's ``drc`` in run 12; the new grid's ``drc``
        waits for its routed run.
+
+Review of the clock-pin slew repair
+-----------------------------------
+
+This review read the requirements and the changed plan only: a clock stage
+step that splits every clock net whose pins see over 45 ps at SS into
+groups within 30 um, each away from the net's buffer on a copy of the buffer
+fed from its input, or enlarges a slow gate; a stop of the clock stage on a
+clock pin over 45 ps; and the timing ECO's matching step at 50 ps on the
+routed wires. The figures are hand models with the kit's Liberty and the
+per-layer RC of M5 (19.0 ohm/um, 0.172 fF/um), scaled so that the 268 um net
+of run 22 gives its 202 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A copy fed from the buffer's input moves the long wire one level up.
+       On the 268 um net with 27 sinks the gates' clock pins fall to 34 ps,
+       but the parent net grows from 63 um and 71 fF to 372 um and 152 fF,
+       and the copies' inputs see 105 to 365 ps at SS. A copy for a lone far
+       sink sits at the end of the same wire. The stage's stop reads only
+       clock pins of registers, gates and macros, so it passes.
+     - High
+     - Give every group, the near one too, a driver of its own fed over a
+       trunk of equal length with segments under about 90 um on M5, and
+       hold every pin of the tree to the stop, buffer inputs included.
+     - Open. The tree stage has no slew step yet; the trial of run 22 that
+       halved nets round by round was stopped (leaves up to 600 ps). The
+       timing ECO's step (7329868) has this fault and has not run.
+   * - K2
+     - After a split the skew between groups is wire, about the same at SS
+       and FF, while the leaf balancing pads with SLVT ``BUFx2`` cells that
+       give 23.7 ps at SS and 13.4 ps at FF. Padding the 268 um net's groups
+       to 15 ps at SS takes 66 cells and leaves 57 ps of spread at FF,
+       against about 23 ps of hold margin on a direct path.
+     - Medium
+     - Balance wire with wire (K1's trunk), and check the FF spread and the
+       FF port match at the tree stage.
+     - Open, with K1.
+   * - K3
+     - 45 ps at SS on estimates with clock wires on M5 is not 60 ps at TT on
+       routed wires: a ``BUFx16f`` driving a buffer 93 um away reads 45 ps
+       estimated and 58 to 71 ps at TT routed on M4 with 15 to 30% detour.
+     - Medium
+     - Estimate clock wires on M4 with a detour factor, or route clock
+       trunks on M6 and M7, and cap the wire share of the slew.
+     - Open. Run 22 compares estimates with the global routes' slews.
+   * - K4
+     - The ECO's copies on the frozen, routed tree shift arrivals with no
+       balancing after them: the parent's load rises from 71 to 152 fF, so
+       its sibling leaves arrive 24 ps later at SS and 13 ps at FF, and the
+       group that stays 28 ps earlier at SS. No stop of the clock stage runs
+       again, and scan hops ordered within 5 ps at FF lose most of their
+       23 ps margin.
+     - Medium
+     - Run the ECO's clock step before the SRAM lead trim and repeat the
+       clock stage's stops and a shift-hold check after it; better, close
+       slew at the tree stage.
+     - Open. The ECO's hold repair runs after its clock step at FF and SS
+       in both modes, but no stop of the clock stage does.
+   * - K5
+     - The group limit counts sinks, not load: 24 gate pins within 30 um
+       (68 fF) on a ``BUFx16f`` give 57 ps at SS, over the stop.
+     - Low
+     - Limit groups by capacitance for the copy's size, and size each copy.
+     - Open, with K1.
+   * - K6
+     - A leaf left at 44.6 ps at SS that takes the functional ECO's flops
+       reaches 59 ps, and the frozen tree allows no mend.
+     - Low
+     - Keep the leaves near the RX read control at about 35 ps at SS.
+     - Open. The functional ECO as planned adds no flop.
+
+The review found sound: a larger gate (up to ``ICGx5``) keeps the clock pin
+at 2.2 fF and the enable at 0.43 fF with the same enable setup, and cuts
+clock-to-output and output slew; copies and larger gates leave the logic,
+equivalence and scan stitching unchanged; group nets within 30 um are
+driver-dominated and keep their margin from SS to TT. The 400 ps bound was
+not checked, since the documents do not give the insertion above the split.
