@@ -110,8 +110,13 @@ Two mends were tried:
 Detailed route
 --------------
 
-``make route`` started at 22:44 with 8 threads, the machine otherwise
-idle but for short timing sessions.
+``make route`` ran with 8 threads beside short timing sessions and two
+router trials of 6 threads (below), stopped before its first iteration's
+end. It ended clean: no violation of the router's checker and no antenna
+violation, in 14,905 s for the stage (4 h 8 min), of which the detailed
+route took 3 h 45 min. Its memory reached 47.7 GB, over the machine's
+47.2 GB, and up to 8.4 GB went to swap from the second iteration on, which
+is where this route fell behind run 17's.
 
 .. list-table::
    :header-rows: 1
@@ -120,14 +125,37 @@ idle but for short timing sessions.
      - Time
      - Memory at its end
      - Violations
+     - Run 17
    * - Pin access
      - 18 min 25 s
      - 2.4 GB
      -
+     - 18 min 29 s
    * - Iteration 0
      - 58 min 46 s
      - 43.4 GB (peak 44.7 GB)
      - 52,984
+     - 52 min 46 s, 48,349
+   * - Iteration 1
+     - 1 h 15 min 47 s
+     - 45.4 GB (peak 47.7 GB)
+     - 9,826
+     - 58 min 8 s, 8,045
+   * - Iteration 2
+     - 53 min 52 s
+     - 45.1 GB
+     - 7,849
+     - 39 min 20 s, 6,365
+   * - Iteration 3
+     - 32 min 37 s
+     - 41.3 GB
+     - 307
+     - 18 min 51 s, 236
+   * - Iterations 4 and 5
+     - 3 min 54 s
+     - 39.0 GB
+     - 11, then 0
+     -
 
 Router memory
 -------------

@@ -231,3 +231,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - not routed
      - 144,014 placed; 157,042 at global route
      - 18,099 synthesized
+   * - `22 detailed route of the rebuilt level <22_route.rst>`_
+     - 20dbc1e, 7329868
+     - global route again with the wider setup repair, then the detailed route (clean, 3 h 45 min, 47.7 GB)
+     - +20.9 on the global routes after repair
+     - 0.0
+     - -4.2 (FF, global route, 1,864 more buffers)
+     - 0
+     - 0 (router's checker)
+     - 157,040 at global route
+     - not measured

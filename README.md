@@ -12,19 +12,19 @@ interrupt.
 
 ![Placed layout of run 21 on the fixed outline, macro row along the south edge](runs/place21.png)
 
-Neither revision is signed off. The current level (run 21) is built through
-global route from the synthesis that repeats exactly (137,607 cells), on the
+Neither revision is signed off. The current level (run 22) is run 21's
+level, built from the synthesis that repeats exactly (137,607 cells) on the
 outline fixed at RTL freeze (485.568 x 111.51 um), with the denser power
-grid and the clock tree built through the gates. Its clock tree meets its
-limits at SS (registers from 344.3 to 394.1 ps, 4,059 hold buffers against
-run 17's 13,387). On the global routes it has no overflow, setup -8.6 ps at
-SS and hold -4.3 ps at FF, short of the bar for a detailed route (hold met
-and at least +20 ps of setup), so it has not been routed in detail and no
-sign-off figure belongs to it yet. The last whole sign-off run was on run
-16's layout, an older RTL level: SIGNOFF FAIL with 21 checks passed. The
-functional ECO revision exists as RTL and bench patches and a layout script,
-and has not been laid out on this level. Every miss is listed in
-`signoff/pending`. There is no release yet.
+grid and the clock tree built through the gates, routed globally again with
+a setup repair of every violating endpoint and then routed in detail. Its
+clock tree meets its arrival limits at SS (registers from 344.3 to 394.1 ps,
+4,059 hold buffers against run 17's 13,387), but 227 of its 30,064 clock
+pins are over the 60 ps slew limit at TT on the global routes, on gate-tree
+nets that were stretched after the tree builder ran. The last whole sign-off
+run was on run 16's layout, an older RTL level: SIGNOFF FAIL with 21 checks
+passed. The functional ECO revision exists as RTL and bench patches and a
+layout script, and has not been laid out on this level. Every miss is listed
+in `signoff/pending`. There is no release yet.
 
 ## Targets and results
 
@@ -44,8 +44,9 @@ commit.
 | Core clock at SS, placed | slack not negative, +25 ps aimed | +33.1 ps, TNS 0 | not laid out | runs/21 | met |
 | Clock tree at SS | spread at most 60 ps, at most 400 ps, port registers within 30 ps of the mean, aim of 300 ps | 344.3 to 394.1 ps (49.8 ps), mean 356.5 ps, port registers 345.8 to 375.2 ps; aim of 300 ps not reached | frozen | runs/21 | met at the tree stage |
 | SRAM clock lead | 100 to 130 ps at SS on the routed wires | 102.9 ps at SS, 80.0 ps at FF at the tree stage | frozen | runs/21 | not yet routed |
-| Core clock at SS after global route | slack not negative, +20 ps aimed | -8.6 ps, TNS -35.6 ps, after repair on the global routes; the worst paths run from `client_rx_tready` into the RX egress; a repair of every endpoint with ten passes reached +22.1 ps on the same database, and the stage now repairs that way (not yet run with its hold repair) | not laid out | runs/21, 97bc98b | open |
-| Hold after global route | slack not negative at FF and SS | -4.3 ps at FF after repair at both corners (6,527 hold buffers in all, against 13,387 at run 17's tree stage alone) | not laid out | runs/21, 97bc98b | open |
+| Core clock at SS after global route | slack not negative, +20 ps aimed | +20.9 ps, TNS 0, after a repair of every violating endpoint with ten passes and the hold repair | not laid out | runs/22, 20dbc1e | met |
+| Hold after global route | slack not negative at FF and SS | -4.2 ps at FF after 1,864 hold buffers, in the RX FIFO's column 2 holding registers, whose gated clock arrives about 70 ps late at FF behind a 268 um gate-tree net | not laid out | runs/22, 20dbc1e | open |
+| Clock pin slew | at most 60 ps at TT | 227 of 30,064 clock pins over the limit at TT on the global routes, up to 202 ps; the timing ECO's clock step has not run | frozen | runs/22 | open |
 | Global route | no overflow | no overflow, 1,489,077 um, M5 14.7% and M7 2.1% used on the denser grid | not laid out | runs/21, 97bc98b | met |
 | Utilization of the placeable area | 48% at start, at most 65% | 48.0% synthesized, 56.0% placed, 58.2% after the tree, 58.7% at global route | | runs/21 | met |
 | SLVT share | at most 28% | 1.9% at global route | | runs/21 | met |
