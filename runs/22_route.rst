@@ -182,3 +182,43 @@ are end-of-line keep-out and 707 end-of-line spacing on M2, 734 metal
 spacing on M3 and 838 involve a supply net. They are spread over the whole
 die in 40 um bins (258 to 1,479 a bin), not gathered at the macros or in
 their channels.
+
+Routed timing and the timing ECO's first part
+---------------------------------------------
+
+``make fill`` took 7 min, and ``make final FINAL_FROM=fill`` 12 min 40 s,
+which gives the plain route, without a timing ECO, to the sign-off. On the
+extracted wires the final stage reads::
+
+    worst setup slack at SS 14.4 ps, TNS 0.0 ps
+    worst hold slack at FF -12.3 ps, TNS -1283.2 ps
+
+Routing cost 6.5 ps of setup against the global routes, within the 6 to
+19 ps of earlier runs. The SRAM branch leads its writers by 95.8 ps at SS
+and 77.7 ps at FF on the routed wires, under the window of 100 to 130 ps:
+it fell by 7.1 ps from the tree stage, where earlier runs grew by 5 to
+40 ps. The timing ECO could not trim it, because a lead short of the window
+needs a faster branch and the tree stage left no delay buffer at its root.
+
+``make eco_repair`` (9 min, 4 threads) ran on the fill stage's extraction.
+Its clock step found 1,067 clock pins over 50 ps at SS and split 48 nets
+with 92 buffer copies and enlarged 39 gates. As review row K4 predicted, the
+copies moved arrivals: hold fell from +11.0 to -55.0 ps at SS and from
+-12.3 to -61.7 ps at FF before any hold cell, and the stage then put
+3,980 delay cells before 3,091 endpoints (128 held short by setup)::
+
+    timing ECO clock and port edits: setup 14.4 ps (TNS 0.0 ps) at SS, hold -55.0 ps at SS, -61.7 ps at FF, 157134 instances
+    timing ECO hold cells (new nets without wire): setup 14.4 ps (TNS 0.0 ps) at SS, hold 22.0 ps at SS, -17.2 ps at FF, 161123 instances
+    eco route: 4084 cells added, 16 resized, 23 moved; 6511 nets to route, 2427 of them had wires
+
+An ECO of 6,511 nets is a route of its own, which this session had no time
+or memory for beside the sign-off run, so the incremental route of the ECO
+did not run. The clock step needs K1's fix before it is worth routing.
+
+What was not run
+----------------
+
+The incremental ECO route, the closure ECO, the views of this level and
+the functional ECO's layout did not run. The sign-off run of the final from
+the fill started at 03:13 with 10 jobs; its result is added below when it
+ends. The tree-stage slew repair of K1 is not written yet.

@@ -10,13 +10,15 @@ delineator, an extractor and a cut-through RX FIFO. A 32-bit register port on
 its own clock holds the enables, the payload type, the counters and the
 interrupt.
 
-![Placed layout of run 21 on the fixed outline, macro row along the south edge](runs/place21.png)
+![Routed layout of run 22 on the fixed outline, macro row along the south edge](runs/route22.png)
 
 Neither revision is signed off. The current level (run 22) is run 21's
 level, built from the synthesis that repeats exactly (137,607 cells) on the
 outline fixed at RTL freeze (485.568 x 111.51 um), with the denser power
 grid and the clock tree built through the gates, routed globally again with
-a setup repair of every violating endpoint and then routed in detail. Its
+a setup repair of every violating endpoint and then routed in detail, clean
+by the router's own checker (3 h 45 min). On its extracted wires, before
+any timing ECO, setup is +14.4 ps at SS and hold -12.3 ps at FF. Its
 clock tree meets its arrival limits at SS (registers from 344.3 to 394.1 ps,
 4,059 hold buffers against run 17's 13,387), but 227 of its 30,064 clock
 pins are over the 60 ps slew limit at TT on the global routes, on gate-tree
@@ -43,7 +45,7 @@ commit.
 | Outline | die at most 54,200 um2, about 4.5:1 | 485.568 x 111.51 um, 54,146 um2 (4.35:1) | the same die | runs/21, 5467391 | met |
 | Core clock at SS, placed | slack not negative, +25 ps aimed | +33.1 ps, TNS 0 | not laid out | runs/21 | met |
 | Clock tree at SS | spread at most 60 ps, at most 400 ps, port registers within 30 ps of the mean, aim of 300 ps | 344.3 to 394.1 ps (49.8 ps), mean 356.5 ps, port registers 345.8 to 375.2 ps; aim of 300 ps not reached | frozen | runs/21 | met at the tree stage |
-| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 102.9 ps at SS, 80.0 ps at FF at the tree stage | frozen | runs/21 | not yet routed |
+| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 95.8 ps at SS, 77.7 ps at FF on the routed wires of run 22 (102.9 ps at the tree stage) | frozen | runs/22 | missed |
 | Core clock at SS after global route | slack not negative, +20 ps aimed | +20.9 ps, TNS 0, after a repair of every violating endpoint with ten passes and the hold repair | not laid out | runs/22, 20dbc1e | met |
 | Hold after global route | slack not negative at FF and SS | -4.2 ps at FF after 1,864 hold buffers, in the RX FIFO's column 2 holding registers, whose gated clock arrives about 70 ps late at FF behind a 268 um gate-tree net | not laid out | runs/22, 20dbc1e | open |
 | Clock pin slew | at most 60 ps at TT | 227 of 30,064 clock pins over the limit at TT on the global routes, up to 202 ps; the timing ECO's clock step has not run | frozen | runs/22 | open |
@@ -51,10 +53,10 @@ commit.
 | Utilization of the placeable area | 48% at start, at most 65% | 48.0% synthesized, 56.0% placed, 58.2% after the tree, 58.7% at global route | | runs/21 | met |
 | SLVT share | at most 28% | 1.9% at global route | | runs/21 | met |
 | Static IR drop | at most 3% per rail | estimated 1.43% on VDD, 0.98% on VSS with the new grid on run 16's layout; 4.55% and 4.23% signed on run 16's old grid | not run | runs/19, runs/16 | open until signed |
-| Detailed route, DRC, LVS | no violation | not run on this level; run 17's plain route ended clean in 3 h 15 min at 46.4 GB; run 16's timing ECO left 64 DRC markers and 11 shorts | not run | runs/16, runs/17, runs/20 | open |
+| Detailed route, DRC, LVS | no violation | the route of run 22 ended with no violation of the router's checker and no antenna violation, in 3 h 45 min at 47.7 GB; the sign-off's drc and lvs have not yet ended on it | not run | runs/22 | open |
 | Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on run 16's layout (21 checks pass) | not run | runs/16 | open |
 | Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from run 16's final database and read back by `views-check` | not built, since no ECO layout is routed | `make views`, 3a216dd | open |
-| CI | passes, aim of 20 minutes | passes in 28 min on 8 of the 15 cores beside a flow run, from a clean clone of cdbb82f with an empty HOME | | `.ci/run` | passes, over the aim |
+| CI | passes, aim of 20 minutes | passes in 31 min on 7 of the 15 cores beside the last iterations of a route, from a clean clone of dcdd179 with an empty HOME | | `.ci/run` | passes, over the aim |
 
 ## Building and testing
 
