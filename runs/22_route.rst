@@ -84,7 +84,11 @@ database already had 5 pins at about 200 ps and 31 over 120 ps at SS. Review
 row T1 judged the tree only at the trial tree's placement; the built tree
 was never held to a slew limit at any stage.
 
-The cause is in the tree's order of steps. The builder clusters the gates
+The cause is in the tree's order of steps. A session of its own replayed
+the clock stage on run 21's placed database and read the gate tree's leaf
+nets: right after the tree builder, its four leaves for the gates carried 2
+to 10 gates each over 57 to 152 um; after the copies of the small gates,
+12 to 27 over 150 to 267 um. The builder clusters the gates
 that exist when it runs; the copies of the small gates (12 registers each)
 and the leaf balancing's delay cells come after it and hang on the nets
 above the original gates, wherever their registers lie, and the tree
