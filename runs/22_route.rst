@@ -219,10 +219,33 @@ An ECO of 6,511 nets is a route of its own, which this session had no time
 or memory for beside the sign-off run, so the incremental route of the ECO
 did not run. The clock step needs K1's fix before it is worth routing.
 
+Next run
+--------
+
+The level needs the clock stage again before any timing ECO is worth
+routing:
+
+1. Copy the small gates before the tree builder runs, so that it sees every
+   gate as a sink.
+2. Replace the builder's wide gate-level leaves: group the gates' clock
+   pins within 30 um and by load (K5), give each group a driver of its own,
+   and feed the drivers over a trunk with segments under about 90 um (K1),
+   built by the tree builder on those nets or by hand.
+3. Stop the clock stage on any pin of the tree over the aim, buffer inputs
+   included, with clock wires estimated on M4 with a detour factor (K3),
+   and report the FF spread beside SS (K2).
+4. Aim the SRAM lead at the middle of its window at the tree stage, since
+   the routed lead fell here and grew in earlier runs.
+
+Then global route, route (about 4 hours on this machine) and the timing ECO,
+whose clock step should then find little to do (K4).
+
 What was not run
 ----------------
 
-The incremental ECO route, the closure ECO, the views of this level and
-the functional ECO's layout did not run. The sign-off run of the final from
+The incremental ECO route, the closure ECO and the views of this level did
+not run. The functional ECO's layout (``make eco-layout FINAL_FROM=fill``,
+4 threads) was started beside the sign-off run and stopped within its first
+minute by a guard at 3.9 GB of free memory, so it did not run either. The sign-off run of the final from
 the fill started at 03:13 with 10 jobs; its result is added below when it
 ends. The tree-stage slew repair of K1 is not written yet.
