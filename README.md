@@ -134,14 +134,17 @@ are `doc/integration.rst`, with the pin order in `doc/pin_order.rst`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- The detailed route of run 21's level, its timing ECO and a whole sign-off
-  run, which no session has had the time for: the route alone needs over
-  three hours and nearly all of the machine's memory.
-- The timing ECO's routing. The held-wire router sessions left DRC markers
-  and shorts (run 16), and the router's incremental mode needs a full
-  route's memory (run 20).
-- The clock tree's insertion delay (356.5 ps mean against an aim of 300 ps),
-  the gate copies that the sign-off's `equiv` and `rtl` checks have not yet
-  seen (review row T6), and the SRAM lead on the routed wires.
-- The run time of `make signoff`, which must fall under six hours.
+- The clock tree's slew. The tree builder makes wide leaves for the clock
+  gates, and the gate copies and the leaf balancing stretch them further,
+  so 227 clock pins are over the limit at TT and the gated RX holding
+  registers arrive about 70 ps late at FF. The clock stage needs a slew
+  step built as review row K1 says, and the level then needs its global and
+  detailed routes again (run 22).
+- The SRAM lead, 95.8 ps at SS on the routed wires against 100 to 130 ps.
+- The timing ECO. Its clock step (review rows K1 and K4) moved hold and
+  called for 3,980 delay cells, and its incremental route has not run on
+  this level.
+- The run time of `make signoff`, which must fall under six hours: run 22's
+  route alone took 4 h 8 min and more memory than the machine has.
+- The clock tree's insertion delay (356.5 ps mean against an aim of 300 ps).
 - The functional ECO's layout on this level, its sign-off and its views.
