@@ -231,6 +231,8 @@ checks on the final from the fill:
   failed, as they must.
 - ``scan-shift``: all 16 chains shift with their length and inversion in
   the final netlist (440 s), and each of its bad cases failed, as it must.
+- ``x-check``: every control output is known after reset (335 s), and
+  both bad cases failed, as they must.
 
 Next run
 --------
