@@ -219,6 +219,55 @@ An ECO of 6,511 nets is a route of its own, which this session had no time
 or memory for beside the sign-off run, so the incremental route of the ECO
 did not run. The clock step needs K1's fix before it is worth routing.
 
+Sign-off of the plain route
+---------------------------
+
+``signoff run signoff/elgon_gfpm.toml -j 10`` ran on the final from the fill
+(no timing ECO) from 03:13. The checks that had ended when this was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, grid, equiv, bench, placement,
+       coverage, rtl, gatesim, crossings, macros, power, mutants,
+       parasitics, corners
+     - pass
+   * - slack
+     - setup met in both modes at every corner; hold -12.3 ps at FF (379 of
+       60,883 endpoints, 1.283 ns in all) and -2.6 ps at TT (5 endpoints),
+       met at SS; worst from ``u_gfp_encap.u_line_packer.beat_data[174]``
+       into ``u_tx_gearbox.g_slot[3].odd_half[46]``
+   * - ir
+     - 1.24% on VDD and 0.85% on VSS (limit 3%); fails only because the
+       open item for it had nothing left under it
+   * - drc
+     - no marker beyond the rules that stock blocks break too (118 of 588
+       windows); fails only on its emptied open item
+   * - lvs
+     - clean; fails only on its emptied open item
+   * - electrical
+     - 4 data pins over 320 ps at SS (the TX FIFO's column 2 read data,
+       up to 346.4 ps); ``core_rst_n`` and ``reg_rst_n`` without a port
+       buffer
+   * - routing, clocks, sdc, constrained, exceptions, levels, goals,
+       faults, record
+     - not ended
+
+The grid of run 19 meets the IR limit where run 16's old grid read 4.55%
+and 4.23%; its estimate on run 16's layout was 1.43% and 0.98%. The open
+items for setup, IR drop, DRC and LVS are removed, and hold and the two
+electrical misses are listed.
+
+The functional ECO's layout was tried again beside the sign-off run
+(``make eco-layout FINAL_FROM=fill``, 4 threads). It added its 6 cells and
+gave its 27 nets new guides, and the router's incremental route then took
+39 minutes for pin access and grew from 9.1 to 16.1 GB in the first three
+minutes of its first iteration, where the memory guard stopped it at
+3.9 GB free. A route of 27 nets thus needs about the memory of a full
+route, as the timing ECO's route of 16,301 nets did in run 20.
+
 Project checks on the plain route
 ---------------------------------
 
@@ -259,8 +308,7 @@ What was not run
 ----------------
 
 The incremental ECO route, the closure ECO and the views of this level did
-not run. The functional ECO's layout (``make eco-layout FINAL_FROM=fill``,
-4 threads) was started beside the sign-off run and stopped within its first
-minute by a guard at 3.9 GB of free memory, so it did not run either. The sign-off run of the final from
+not run. The functional ECO's layout was stopped twice by the memory guard beside
+the sign-off run, the second time in its route (above). The sign-off run of the final from
 the fill started at 03:13 with 10 jobs; its result is added below when it
 ends. The tree-stage slew repair of K1 is not written yet.
