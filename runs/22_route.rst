@@ -223,7 +223,9 @@ Sign-off of the plain route
 ---------------------------
 
 ``signoff run signoff/elgon_gfpm.toml -j 10`` ran on the final from the fill
-(no timing ECO) from 03:13. The checks that had ended when this was written:
+(no timing ECO) from 03:13 to 05:18 (2 h 5 min)::
+
+    SIGNOFF FAIL elgon_gfpm (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, electrical, record; open: clocks
 
 .. list-table::
    :header-rows: 1
@@ -232,33 +234,34 @@ Sign-off of the plain route
      - Result
    * - lock, design, size, structure, grid, equiv, bench, placement,
        coverage, rtl, gatesim, crossings, macros, power, mutants,
-       parasitics, corners
+       parasitics, corners, exceptions, constrained, sdc, goals
      - pass
    * - slack
      - setup met in both modes at every corner; hold -12.3 ps at FF (379 of
        60,883 endpoints, 1.283 ns in all) and -2.6 ps at TT (5 endpoints),
        met at SS; worst from ``u_gfp_encap.u_line_packer.beat_data[174]``
        into ``u_tx_gearbox.g_slot[3].odd_half[46]``
-   * - ir
-     - 1.24% on VDD and 0.85% on VSS (limit 3%); fails only because the
-       open item for it had nothing left under it
-   * - drc
-     - no marker beyond the rules that stock blocks break too (118 of 588
-       windows); fails only on its emptied open item
-   * - lvs
-     - clean; fails only on its emptied open item
+   * - clocks
+     - open: 165 of 29,960 clock pins over 60 ps at TT, worst 119.5 ps at
+       ``u_gfp_encap.read_data[167]/CLK``
    * - electrical
      - 4 data pins over 320 ps at SS (the TX FIFO's column 2 read data,
        up to 346.4 ps); ``core_rst_n`` and ``reg_rst_n`` without a port
        buffer
-   * - routing, clocks, sdc, constrained, exceptions, levels, goals,
-       faults, record
-     - not ended
+   * - ir
+     - 1.24% on VDD and 0.85% on VSS (limit 3%); fails only because the
+       open item for it had nothing left under it
+   * - routing, drc, lvs
+     - clean (drc on 118 of 588 windows); each fails only on its emptied
+       open items
+   * - record
+     - the recorded figures are still run 16's (setup, hold, cell area,
+       synthesized cells)
 
 The grid of run 19 meets the IR limit where run 16's old grid read 4.55%
 and 4.23%; its estimate on run 16's layout was 1.43% and 0.98%. The open
-items for setup, IR drop, DRC and LVS are removed, and hold and the two
-electrical misses are listed.
+items for setup, IR drop, routing, DRC and LVS are removed, and hold and
+the two electrical misses are listed.
 
 The functional ECO's layout was tried again beside the sign-off run
 (``make eco-layout FINAL_FROM=fill``, 4 threads). It added its 6 cells and
@@ -309,6 +312,4 @@ What was not run
 
 The incremental ECO route, the closure ECO and the views of this level did
 not run. The functional ECO's layout was stopped twice by the memory guard beside
-the sign-off run, the second time in its route (above). The sign-off run of the final from
-the fill started at 03:13 with 10 jobs; its result is added below when it
-ends. The tree-stage slew repair of K1 is not written yet.
+the sign-off run, the second time in its route (above).  The tree-stage slew repair of K1 is not written yet.

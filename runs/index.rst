@@ -233,10 +233,10 @@ standard cells, macros aside. Overflow is that of global routing.
      - 18,099 synthesized
    * - `22 detailed route of the rebuilt level <22_route.rst>`_
      - 20dbc1e, 7329868
-     - global route again with the wider setup repair, then the detailed route (clean, 3 h 45 min, 47.7 GB)
-     - +20.9 on the global routes after repair
+     - global route again with the wider setup repair, the detailed route (clean, 3 h 45 min, 47.7 GB) and a whole sign-off run of the plain route (SIGNOFF FAIL, 21 checks pass)
+     - +20.9 on the global routes after repair; +14.4 routed, setup met at every corner by the sign-off
      - 0.0
-     - -4.2 (FF, global route, 1,864 more buffers)
+     - -4.2 (FF, global route, 1,864 more buffers); -12.3 (FF, routed, 379 endpoints)
      - 0
      - 0 (router's checker)
      - 157,040 at global route

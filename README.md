@@ -17,9 +17,10 @@ the synthesis that repeats exactly (137,607 cells) on the outline fixed at
 RTL freeze (485.568 x 111.51 um), with the denser power grid and the clock
 tree built through the gates. It is routed in detail, clean by the router's
 own checker. The sign-off's run on that route, with no timing ECO, passed
-setup at every corner, the IR drop (1.24%), DRC and LVS. Hold misses by
-12.3 ps at FF, and 227 of the 30,064 clock pins are over the 60 ps slew limit
-at TT, on gate-tree nets that were stretched after the tree builder ran. The
+setup at every corner, the IR drop (1.24%), routing, DRC and LVS. Hold
+misses by 12.3 ps at FF, and 165 of the 29,960 clock pins are over the 60 ps
+slew limit at TT, on gate-tree nets that were stretched after the tree
+builder ran. The
 functional ECO revision exists as RTL and bench patches and a layout script,
 and has not been laid out on this level. Every miss is listed in
 `signoff/pending`. There is no release yet.
@@ -45,13 +46,13 @@ commit.
 | Core clock at SS after global route | slack not negative, +20 ps aimed | +20.9 ps, TNS 0, after a repair of every violating endpoint with ten passes and the hold repair | not laid out | runs/22, 20dbc1e | met |
 | Hold after global route | slack not negative at FF and SS | -4.2 ps at FF after 1,864 hold buffers, in the RX FIFO's column 2 holding registers, whose gated clock arrives about 70 ps late at FF behind a 268 um gate-tree net | not laid out | runs/22, 20dbc1e | open |
 | Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | setup met everywhere; hold -12.3 ps at FF (379 endpoints) and -2.6 ps at TT (5), met at SS, with no timing ECO | not laid out | runs/22 | open for hold |
-| Clock pin slew | at most 60 ps at TT | 227 of 30,064 clock pins over the limit at TT on the global routes, up to 202 ps; the timing ECO's clock step has not run | frozen | runs/22 | open |
+| Clock pin slew | at most 60 ps at TT | 165 of 29,960 clock pins over the limit at TT on the routed wires, up to 119.5 ps (227 on the global routes, up to 202 ps); the timing ECO's clock step has not been routed | frozen | runs/22 | open |
 | Global route | no overflow | no overflow, 1,489,077 um, M5 14.7% and M7 2.1% used on the denser grid | not laid out | runs/21, 97bc98b | met |
 | Utilization of the placeable area | 48% at start, at most 65% | 48.0% synthesized, 56.0% placed, 58.2% after the tree, 58.7% at global route | | runs/21 | met |
 | SLVT share | at most 28% | 1.9% at global route | | runs/21 | met |
 | Static IR drop | at most 3% per rail | 1.24% on VDD and 0.85% on VSS, signed on run 22's plain route (estimated 1.43% and 0.98% on run 16's layout) | not run | runs/22 | met |
-| Detailed route, DRC, LVS | no violation | the route of run 22 ended with no violation of the router's checker and no antenna violation, in 3 h 45 min at 47.7 GB; the sign-off's drc (118 of 588 windows) and lvs are clean on it; its routing check had not ended when this was written | not run | runs/22 | met for DRC and LVS |
-| Whole sign-off run, both modes | SIGNOFF PASS | on run 22's plain route, with no timing ECO: 17 checks pass, and slack (hold at FF and TT), electrical (4 data pins, 2 port buffers), ir, drc and lvs (their emptied open items) fail; routing, clocks and the rest had not ended when this was written | not run | runs/22 | open |
+| Detailed route, DRC, LVS | no violation | the route of run 22 ended with no violation of the router's checker and no antenna violation, in 3 h 45 min at 47.7 GB; the sign-off's routing, drc (118 of 588 windows) and lvs checks are clean on it | not run | runs/22 | met |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on run 22's plain route, with no timing ECO, in 2 h 5 min: 21 checks pass; slack (hold at FF and TT), electrical (4 data pins, 2 port buffers) and record fail, clocks is open (165 pins), and routing, ir, drc and lvs fail only on their emptied open items | not run | runs/22 | open |
 | Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from run 16's final database and read back by `views-check` | not built, since no ECO layout is routed | `make views`, 3a216dd | open |
 | CI | passes, aim of 20 minutes | passes in 31 min on 7 of the 15 cores beside the last iterations of a route, from a clean clone of dcdd179 with an empty HOME | | `.ci/run` | passes, over the aim |
 
@@ -133,7 +134,7 @@ The list with figures is in `signoff/pending`. The main ones:
 
 - The clock tree's slew. The tree builder makes wide leaves for the clock
   gates, and the gate copies and the leaf balancing stretch them further,
-  so 227 clock pins are over the limit at TT and the gated RX holding
+  so 165 clock pins are over the limit at TT on the routed wires and the gated RX holding
   registers arrive about 70 ps late at FF. The clock stage needs a slew
   step built as review row K1 says, and the level then needs its global and
   detailed routes again (run 22).
