@@ -11,8 +11,12 @@ specification. Rows C1 to C6 come from the review of the changed plan: the
 clock tree as built, the retimed core reset, the longer delineator pipeline
 and the longer scan chains. The fixes of C3 and C6 are made, and the others are not
 yet. Rows E1 to E5 come from the
-review of the RX read enable change that followed run 16. A bench run named in the table is a run of the top-level
-testbench, and a run record is the record of a placed or routed run.
+review of the RX read enable change that followed run 16. Later reviews of
+the rebuilt clock tree (rows T), the denser power grid (rows P), the
+clock-pin slew repair (rows K) and the tree-stage slew step (rows L) each
+have a section of their own below. A bench run named in the table is a run
+of the top-level testbench, and a run record is the record of a placed or
+routed run.
 
 .. list-table::
    :header-rows: 1
@@ -602,3 +606,253 @@ clock-to-output and output slew; copies and larger gates leave the logic,
 equivalence and scan stitching unchanged; group nets within 30 um are
 driver-dominated and keep their margin from SS to TT. The 400 ps bound was
 not checked, since the documents do not give the insertion above the split.
+
+Review of the tree-stage slew step
+----------------------------------
+
+The customer's requirements and the plan's section "Clock tree and power
+grid" were read, together with the change to that section. The figures come
+from hand models. Cell delays and output slews were read from the kit's NLDM
+Liberty tables (SLVT buffers and clock gates at TT, SS and FF) at each net's
+total capacitance. Register clock pins were taken at 0.51 fF, gate clock
+pins at 2.35 fF, and BUFx8 and BUFx16f inputs at 0.92 fF and 2.53 fF. Wires
+use the kit's per-layer RC (M4 at 20.3 ohm and 0.189 fF per um for
+estimates, M2 and M3 averaged at 41.3 ohm and 0.169 fF per um with a 10%
+detour for routed wires). Each net is a Prim-Dijkstra tree (alpha 0.5) from
+a driver at the centroid of sinks placed at random in the stated area. Pin
+slew is the root sum of squares of the driver slew and ln 9 times the Elmore
+delay, and figures are the median (and 90th percentile) of 200 to 300
+placements. The model reads lower than run 22's routed leaves, so it is
+optimistic where it concerns margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The 45 ps aim on M4 estimates leaves no margin to 60 ps on routed
+       wires. A leaf of 30 registers spread over 50 by 50 um on a BUFx16f
+       has about 270 um of wire and 66 fF, and reads 44.5 ps (47.6 ps) at TT
+       on M4, so it just passes the aim. The same leaf reads 57 ps (63 ps)
+       at TT on M2 and M3, and 51 ps (57 ps) even on estimates with the
+       kit's own clock wire RC. The plan's own figures for run 22 (25 to 49
+       ps on estimates, 50 to 81 ps routed) give a ratio of 1.65 to 2.0,
+       which puts a pin at 45 ps on estimates at 74 to 90 ps routed.
+     - High
+     - Estimate clock nets with the M2 and M3 RC, or with the kit's clock
+       wire RC, and set the aim from the routed ratio (about 36 ps at TT for
+       a ratio of 1.65). Cluster 30 registers within 35 um, which the model
+       puts at 39 to 42 ps routed at TT.
+     - Partly made. The global route stage judges the clock pins again at TT
+       on the global routes, with an aim of 54 ps, and mends the nets over
+       it by the same rule. The aim at the tree stage stays at 45 ps.
+   * - L2
+     - The step aims, and the stage stops, at TT only, but the requirements
+       ask for the tree to be built to meet the clock slew limit at the slow
+       corner and for every pin to be measured at every corner. The 50 um
+       leaf of L1 reads 59 to 62 ps at SS on M4 estimates and 68 to 74 ps
+       routed. A BUFx8 driving 24 registers within 30 um reads 60 to 64 ps
+       at SS, and an ICGx5 driving 12 registers over 40 by 40 um reads 68 to
+       77 ps at SS.
+     - High
+     - Set the aim and the stop at SS, with the routed RC of L1. Keep TT
+       only as a secondary report.
+     - Not changed. The SDC sets no slew limit on clock paths, and the sign-
+       off limits clock pins at TT (60 ps for this kit).
+   * - L3
+     - The stage stops on register, gate and macro clock pins over 60 ps,
+       but only lists buffer inputs over 60 ps. The requirements count
+       buffer pins in the clock slew check. The gate tree of L4 leaves BUFx8
+       inputs at 105 to 208 ps at TT after the step, and the stage goes on
+       to routing, where sign-off must fail.
+     - High
+     - Stop the stage on any pin of the tree over the limit, buffer inputs
+       included.
+     - Not changed. The sign-off limits the clock pins of registers, gates
+       and macros (29,960 of them in run 22), and holds buffer inputs to
+       Liberty's limit in its electrical check. The stage lists buffer
+       inputs over 60 ps (19 in run 24's tree trial, up to 159 ps at the
+       SRAM branch's FIFO buffers).
+   * - L4
+     - A gate-tree net of 27 gate copies over 268 um reads 266 ps at TT on
+       M4 at the far gates (in a 20 um wide band). Halving to groups of at
+       most 24 within 30 um gives 8 to 10 groups (13 to 16 in an 80 um
+       band), some of a single gate. Group centres lie up to 130 um from the
+       buffer, so the second branch puts a BUFx8 at each centre, fed from
+       the buffer's output. The wire to the far groups stays, and alone it
+       gives about 0.0042 L² ps of slew on M4, which is over 45 ps beyond
+       100 um. The BUFx8 inputs read 105 to 116 ps at TT (208 ps in the
+       wider band), and the new level costs 45 to 53 ps at SS and 28 to 34
+       ps at FF with that input slew. Rounds 2 and 3 find the same net over
+       the aim and stack two more BUFx8 at the same places. The gates' mean
+       arrival goes from 114 to 155 ps at SS while the trunk stays at 116
+       ps. The 324 registers below are under 1% of the leaves, so they stay
+       41 ps late, and step 5 does not move late leaves up. Padding every
+       other leaf to match would take two BUFx2 (55.5 ps at SS) each.
+     - High
+     - Where groups lie far from the driver, place repeaters along the wire
+       so that no driver-to-sink path exceeds about 80 um on M4 estimates,
+       or rebuild the gate tree with the builder's distance limit. Stop the
+       step when a round adds a level without lowering the worst slew of the
+       net.
+     - Partly made. The rounds judge clock pins only, so no round stacks a
+       second level on the first. The long wire stays at the new buffers'
+       inputs (up to 140 ps at TT in run 24's tree trial), and no repeater
+       is placed along it.
+   * - L5
+     - The buffer rule cannot mend a net whose sinks already form one group
+       of at most 24 within 30 um. Its centre is at the buffer, no group
+       lies away from it, and nothing changes in later rounds. The second
+       branch fixes the new buffer at BUFx8. A BUFx8 driving 24 BUFx16f
+       inputs within 30 um reads 87 ps at TT (124 ps at SS), and one driving
+       24 gate clock pins reads 83 ps at TT.
+     - Medium
+     - Size the new buffer to its load within BUFx8 to BUFx16f, and upsize
+       the driver when its sinks form a single group.
+     - Open. The new buffer is always ``BUFx8``. A net whose sinks form one
+       group beside its buffer is now halved onto a copy.
+   * - L6
+     - The gate rule stops at ICGx5 and never splits a gate's net, and step
+       1 halves small gates by count with no bound on distance. A gate copy
+       driving 12 registers over 40 by 40 um reads 203 ps at TT as ICGx1.
+       Round 1 gives ICGx3 (71 ps), round 2 gives ICGx5 (46.5 ps, 53 ps at
+       the 90th percentile), and round 3 has nothing left to do. The aim is
+       missed, and the routed figure is 49 to 55 ps at TT and 68 to 78 ps at
+       SS. Over 60 by 60 um, ICGx5 reads 64 ps at TT on estimates, so the
+       stage stops with no rule that can mend it. Over 40 by 10 um the rule
+       works (ICGx1 at 129 ps, ICGx3 at 46 ps, ICGx4 at 36 ps).
+     - Medium
+     - Bound the parts of small gates by distance as well as count (for
+       example within 25 um), or let the step copy a gate whose net is still
+       over the aim at ICGx5.
+     - Open. The parts of small gates are bounded by count only. In run 24's
+       tree trials the second round found no clock pin over the aim.
+   * - L7
+     - "One size larger" has two readings in this kit. Between ICGx1 and
+       ICGx5 the kit also has ICGx2p67DC and ICGx4DC. Counting them, two
+       sizes up from ICGx1 is ICGx2p67DC, whose clock pin is 6.39 fF against
+       2.35 fF for ICGx1 to ICGx5 and whose area is 0.70 against 0.26 um².
+       Each such gate adds 4 fF to its parent net, and ICGx5 is reached in
+       more rounds. The two readings give different trees.
+     - Low
+     - Name the ladder (ICGx1, ICGx2, ICGx3, ICGx4, ICGx5).
+     - Made. The plan names the ladder, and the step skips the ``DC`` gates.
+   * - L8
+     - The choice of branch depends on readings that the plan leaves open.
+       The distance could be Euclidean or Manhattan, and "within 30 um" and
+       "within 50 um" could mean the side of the bounding box or the
+       diameter. A leaf of 30 registers over 50 by 50 um is over the aim in
+       112 of 300 placements, and halving gives four groups of 7 or 8
+       registers in 25 by 25 um. Their centres lie about 18 um (Euclidean)
+       or 25 um (Manhattan) from the buffer. The Euclidean reading takes the
+       first branch in 90 of 112 leaves (three BUFx16f copies on the parent
+       net). The Manhattan reading takes the second in 106 of 112 (a BUFx8
+       level that adds 20.6 ps at SS and 10.1 ps at FF). The text also does
+       not say which group stays on the buffer when the buffer sits between
+       the groups.
+     - Medium
+     - State the distance measure and what "within" measures, and that the
+       group whose centre is nearest the buffer stays on it.
+     - Made. The plan states the distance (Manhattan, from the buffer's
+       centre to the mean of the group's sinks) and that the nearest group
+       stays on the buffer.
+   * - L9
+     - The first branch moves load up the tree and the rounds run out before
+       the top. Each copy adds a 2.53 fF input and up to 25 um of wire
+       (about 7 fF) to the parent net. A parent BUFx16f driving 10 leaf
+       buffers over 60 by 40 um reads 40 ps at TT, and 62 ps (75 ps) once
+       two of its leaves get three copies each. Round 2 mends the parent and
+       round 3 the grandparent. The next net up takes the new load after the
+       last round and is only listed. The text says both "at most three
+       rounds" and "until no pin is over that aim", and does not say what
+       follows a third round with pins still over 45 ps.
+     - Medium
+     - Mend from the leaves upward to the root in one pass, and replace the
+       round limit by the stop of L3.
+     - Open. The rounds end after three, and the clock stage's stop then
+       reads every clock pin at 60 ps.
+   * - L10
+     - The new levels raise the insertion delay. A leaf given a BUFx8 level
+       arrives 20.6 ps later at SS. Where such leaves are more than a tenth
+       of all leaves, the 90th percentile target rises by about 21 ps, and
+       every other leaf more than 15 ps early gets one BUFx2 pad (29.8 ps at
+       SS). The mean then rises by 21 to 30 ps, from the trial's 364 ps to
+       385 to 394 ps. With the 60 ps spread about that mean, the latest
+       register reaches about 415 to 424 ps, over the 400 ps bound. Where
+       such leaves are fewer, they stay at least 21 ps above the target.
+       Together with the 15 ps early window and the up to 14 ps spread
+       inside a 50 um leaf on routed wires at SS, that takes 50 of the 60 ps
+       spread.
+     - Medium
+     - Prefer the first branch, which adds no level, and check insertion
+       after step 5. Where the step adds a level to more than a tenth of the
+       leaves, rebuild with smaller clusters instead of padding.
+     - Checked in run 24's tree trial. The balancing target rose to 347.7 ps
+       and 1,524 delay cells were added, against 806 in run 23's trial, but
+       the registers arrived from 331.4 to 361.3 ps at SS (mean 344.9 ps),
+       within the 400 ps bound.
+   * - L11
+     - The leaves are balanced at SS only, but the port registers must match
+       the mean at every corner. A BUFx2 pad costs 29.8 ps at SS and 16.3 ps
+       at FF (ratio 1.83), a BUFx8 level 20.6 and 10.1 ps, and wire delay
+       does not change with the corner in the kit's single RC set. Take a
+       port leaf at the east end whose extra 55 ps at SS is trunk wire,
+       matched by two pads on the other leaves (55.5 ps at SS and 30.3 ps at
+       FF). At FF it sits 25 ps later than them, which leaves 5 ps of the 30
+       ps match. The new levels raise the amount of padding and so widen
+       this gap.
+     - Medium
+     - Check the port match and the spread at FF after step 5. Balance the
+       port leaves with wire or larger buffers rather than pads on the rest.
+     - Made before this review. The stage stops on the port-register match
+       at FF as well as SS. In run 24's tree trial the port registers were
+       within 11.5 ps of the mean at SS and 12.3 ps at FF, and the FF spread
+       was 37.8 ps.
+   * - L12
+     - The SRAM lead rule contradicts itself. It says the lead grew by 5 to
+       40 ps in every run, and then that it fell by 7.1 ps in run 22. If it
+       grows, setting 115 ps at the tree stage gives 120 to 155 ps routed,
+       over the 130 ps bound whenever growth exceeds 15 ps. The old rule
+       near the low end gave 105 to 140 ps. Swapping one branch buffer from
+       SLVT to LVT trims only 5.5 to 12 ps at SS, so a 25 ps cut needs all
+       three stages swapped (root, FIFO and channel buffers) or RVT (15 to
+       31 ps per stage). A swap at the root moves all sixteen macros. Hold
+       is safe, because a swap changes FF far less (17.2 ps at SS against
+       6.4 ps at FF for a BUFx16f).
+     - Medium
+     - State which history holds. If the lead grows, set it at 100 ps at the
+       tree stage, so that it lands at 105 to 140 ps and needs at most 10 ps
+       of trim.
+     - Open. Run 22 is the only run with the present branch, and its lead
+       fell. The tree stage aims at 115 ps, and the timing ECO trims on the
+       routed wires in both directions.
+   * - L13
+     - Step 3 now names only "the copies of the small gates". A gate with 12
+       or fewer registers is never copied, so one reading keeps its two
+       levels of builder buffers and the other drives the registers
+       directly. For an ICGx1 with 10 registers over 20 by 10 um, direct
+       drive reads 88 ps at TT, which sends it to step 4 for upsizing, while
+       the buffered form adds two cells. The arrival is similar (69 against
+       75 ps at SS).
+     - Low
+     - Say that every gate with at most 40 registers drives its registers
+       directly, copied or not.
+     - Made. The plan says that every gate with at most 40 registers drives
+       them directly, as the step does.
+
+Copying the small gates before the tree builder runs is sound, and it
+removes the long nets that copies made later had hung on. Upsizing a gate
+does not load its parent net, because ICGx1 to ICGx5 all have a 2.35 fF
+clock pin. The first branch gives good leaves (15 registers in 25 by 50 um
+read 24 to 30 ps at TT). At 115 ps, the SRAM lead gives 84 to 92 ps at FF,
+which covers the macros' 50 ps of hold. The step adds at most one cell and
+one pad per leaf, about 2,400 SLVT cells on top of 1,500, which is under 3%
+of 137,000 cells and far below the 28% limit. The review did not check scan
+chain order or hold in scan shift, the routability of the added cells, the
+SRAM branch's own slews, the reg_clk tree, or the power grid. No figure here
+comes from the project's placements or runs.

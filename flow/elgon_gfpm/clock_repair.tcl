@@ -7,7 +7,7 @@ source flow/lib/clock.tcl
 source flow/elgon_gfpm/clock_settings.tcl
 source flow/elgon_gfpm/scan.tcl
 source flow/elgon_gfpm/scan_order.tcl
-set thread_count 8
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Time with the built tree; the port budgets follow the registers' new mean arrival
 set ::clock_tree_built 1
@@ -41,20 +41,21 @@ proc sram_offset {} {
   estimate_parasitics -placement
   return [expr {[mean_pin_latency $writers SS] - [mean_pin_latency $sram_pins SS]}]
 }
-# Aim at the low part of the window, since the lead grew by 5 to 40 ps on the routed wires
+# Aim at the middle of the window: the lead grew by 5 to 40 ps on the routed wires up to run 17,
+# and fell by 7.1 ps in run 22
 lassign $sram_lead_window lead_low lead_high
-set lead_aim [expr {$lead_low + 7.5}]
-set lead_set_high [expr {$lead_low + 15.0}]
+set lead_aim [expr {($lead_low + $lead_high) / 2.0}]
+set lead_set_high [expr {$lead_aim + 7.5}]
 set offset [sram_offset]
 puts [format "clock: SRAM branch leads by %.1f ps at SS before delay" $offset]
-# A lead short of the window can only shrink the branch's own delay: try larger buffers along it
-if {$offset < $lead_low} {
+# A lead short of the aim can only shrink the branch's own delay: try larger buffers along it
+if {$offset < $lead_aim - 7.5} {
   set branch {}
   foreach inst [$block getInsts] {
     if {[string match sram_clock_* [$inst getName]]} { lappend branch [$inst getName] }
   }
   set best [list [[[$block findInst sram_clock_root] getMaster] getName] $offset]
-  foreach master {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
+  foreach master {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
     foreach name $branch { replace_cell $name [lindex [get_lib_cells */$master] 0] }
     set trial [sram_offset]
     puts [format "clock: SRAM branch of %s leads by %.1f ps" $master $trial]

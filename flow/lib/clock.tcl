@@ -394,3 +394,203 @@ proc register_latencies {clock corner} {
   }
   return $latencies
 }
+
+# Clock slew: the sign-off limits every clock pin at TT. These procedures serve the clock tree
+# stage on placement estimates and the timing ECO on routed wires.
+
+# A pin's name as report_slews prints it, without escapes
+proc plain_pin_name {name} { return [string map {"\\" ""} $name] }
+
+# Slews of pins at one corner, as a dict of plain pin name to the worst edge in ps. report_slews
+# evaluates its body in a scope of its own, so the arguments pass through globals.
+proc corner_slews {pins corner} {
+  sta::worst_slack_cmd max
+  set ::corner_slews_pins $pins
+  set ::corner_slews_scene $corner
+  with_output_to_variable out {
+    foreach pin $::corner_slews_pins { report_slews -scenes [get_scenes $::corner_slews_scene] [get_pins $pin] }
+  }
+  set slews [dict create]
+  foreach line [split $out "\n"] {
+    if {[regexp {^(\S+) \^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)} $line -> pin a b c d]} {
+      dict set slews $pin [tcl::mathfunc::max $a $b $c $d]
+    }
+  }
+  return $slews
+}
+
+# Nets of the clock network, from the clock ports through buffers, inverters and clock gates
+proc clock_network_nets {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending [lmap port $ports { [$block findBTerm $port] getNet }]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Input pins of standard cells on a list of clock nets (registers, gates and buffers), as plain names
+proc clock_net_inputs {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+      lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+# Split a list of {iterm x y} by halving along the longer side until each group spans at most
+# diameter um and holds at most limit sinks
+proc split_sinks_within {sinks diameter limit} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && max($width, $height) <= $diameter)} { return [list $sinks] }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks_within [lrange $sorted 0 [expr {$half - 1}]] $diameter $limit] \
+    [split_sinks_within [lrange $sorted $half end] $diameter $limit]]
+}
+
+# Centres of groups of {iterm x y}, with the index and distance of the one nearest to (x, y) and
+# the distance of the farthest
+proc group_centres {groups x y} {
+  set centres [lmap group $groups {
+    list [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group])}] \
+      [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group])}]
+  }]
+  set nearest 0
+  set best 1e9
+  set farthest 0.0
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    lassign [lindex $centres $i] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best} { set best $distance; set nearest $i }
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  return [list $centres $nearest $best $farthest]
+}
+
+# Mend each net of a list whose worst judged pin, by a dict of plain pin names to slews in ps,
+# sees more than aim ps (design review, row K1). Pins missing from the dict are not judged. A net under a clock gate gets the gate two sizes
+# up, or one where the miss is small. A net under a buffer has its sinks split into groups of at
+# most clock_split_limit within clock_split_diameter um. Where every group lies within
+# clock_copy_reach um of the buffer, each group away from it gets a copy of the buffer fed from
+# its input, since the parent net then grows by no more than that. Otherwise every group gets a
+# new clock_level_buffer at its centre fed from the buffer's output, so that the long wire ends at
+# buffer inputs and every sink of the net stays one level lower, together. New cells are named
+# after their driver with the tag. Returns the counts {nets split by copies, nets given a level,
+# new buffers, larger gates}.
+proc mend_clock_slew {nets slews aim tag log_prefix} {
+  global clock_split_diameter clock_split_limit clock_copy_reach clock_level_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sibling_nets 0
+  set level_nets 0
+  set new_buffers 0
+  set larger_gates 0
+  foreach net $nets {
+    if {[string match sram_clock_* [$net getName]]} continue
+    set driver ""
+    set sinks {}
+    set worst 0.0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term; continue }
+      if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+      set pin [plain_pin_name [[$term getInst] getName]/[[$term getMTerm] getName]]
+      if {[dict exists $slews $pin]} { set worst [expr {max($worst, [dict get $slews $pin])}] }
+      set box [[$term getInst] getBBox]
+      lappend sinks [list $term [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {$driver eq "" || $worst <= $aim} continue
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+
+    if {[string match ICG* $master]} {
+      regexp {^ICGx([0-9]+)[^_]*(_.*)$} $master -> size suffix
+      set size [expr {$worst > 1.4 * $aim ? max($size + 2, 4) : max($size + 1, 3)}]
+      set size [expr {min($size, 5)}]
+      set larger ICGx$size$suffix
+      if {$larger ne $master && [llength [get_lib_cells */$larger]]} {
+        replace_cell [$driver_inst getName] [lindex [get_lib_cells */$larger] 0]
+        incr larger_gates
+        puts [format "%s: net %s, worst pin %.1f ps, gate %s now %s" $log_prefix [$net getName] $worst [$driver_inst getName] $larger]
+      }
+      continue
+    }
+    if {![regexp {^(BUF|INV)} $master]} continue
+    if {[string match INV* $master]} { error "$log_prefix: clock net [$net getName] under an inverter" }
+
+    set groups [split_sinks_within $sinks $clock_split_diameter $clock_split_limit]
+    set box [$driver_inst getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lassign [group_centres $groups $dx $dy] centres nearest best farthest
+    # Halve a compact group beside its buffer, the copy fed from the buffer's input
+    if {[llength $groups] == 1 && $best <= $clock_split_diameter / 2} {
+      if {[llength $sinks] < 4} {
+        puts [format "%s: net %s, worst pin %.1f ps, %d sinks beside its buffer, left as it is" $log_prefix [$net getName] $worst [llength $sinks]]
+        continue
+      }
+      set groups [split_sinks_within $sinks $clock_split_diameter [expr {([llength $sinks] + 1) / 2}]]
+      lassign [group_centres $groups $dx $dy] centres nearest best farthest
+    }
+    if {[llength $groups] > 1 && $farthest <= $clock_copy_reach} {
+      set input_net [[$driver_inst findITerm A] getNet]
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        if {$i == $nearest} continue
+        lassign [lindex $centres $i] cx cy
+        set name [$driver_inst getName]_${tag}split$i
+        add_clock_buffer $name $master $cx $cy
+        connect_pin [$input_net getName] $name/A
+        foreach sink [lindex $groups $i] {
+          set term [lindex $sink 0]
+          set pin [[$term getInst] getName]/[[$term getMTerm] getName]
+          disconnect_pin [$net getName] $pin
+          connect_pin ${name}_out $pin
+        }
+        incr new_buffers
+      }
+      incr sibling_nets
+      puts [format "%s: net %s, worst pin %.1f ps, %d sinks in %d groups within %.0f um, %d copies of %s fed from its input" \
+        $log_prefix [$net getName] $worst [llength $sinks] [llength $groups] $farthest [expr {[llength $groups] - 1}] [$driver_inst getName]]
+      continue
+    }
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $centres $i] cx cy
+      set name [$driver_inst getName]_${tag}level$i
+      add_clock_buffer $name $clock_level_buffer $cx $cy
+      foreach sink [lindex $groups $i] {
+        set term [lindex $sink 0]
+        set pin [[$term getInst] getName]/[[$term getMTerm] getName]
+        disconnect_pin [$net getName] $pin
+        connect_pin ${name}_out $pin
+      }
+      connect_pin [$net getName] $name/A
+      incr new_buffers
+    }
+    incr level_nets
+    puts [format "%s: net %s, worst pin %.1f ps, %d sinks in %d groups up to %.0f um away, a level of %d buffers below %s" \
+      $log_prefix [$net getName] $worst [llength $sinks] [llength $groups] $farthest [llength $groups] [$driver_inst getName]]
+  }
+  return [list $sibling_nets $level_nets $new_buffers $larger_gates]
+}
