@@ -866,23 +866,55 @@ gate of 33) still gets two levels of buffers. The builder then pads the
 shorter branches with delay buffers, but it cannot see the trees below the
 gates. On run 17's tree the gated registers arrived from 399 to 520 ps at SS,
 and the free ones from 442 to 472 ps, behind two delay buffers. The tree is
-therefore built in four steps:
+therefore built in five steps:
 
 1. Each gate with more than 256 registers is copied, and its registers are
    split among the copies by halving the group along its longer side until
-   each part has at most 256. Each copy stands at the centre of its part,
-   with the same clock, enable and test enable. The copies are logically
-   the same cell, so the netlist's function does not change.
+   each part has at most 256. Each gate with at most 40 registers is copied
+   in the same way into parts of at most 12. Each copy stands at the centre
+   of its part, with the same clock, enable and test enable. The copies are
+   logically the same cell, so the netlist's function does not change. All
+   copies are made before the tree builder runs, so that it clusters them
+   where they stand: copies of the small gates made after it hung on the
+   nets that it had built for the original gates, which then ran over up to
+   268 um and put up to 202 ps of slew on the gates' clock pins at TT
+   (run 22).
 2. The tree builder builds the register trees of both clocks with SLVT
    buffers (``BUFx8`` to ``BUFx16f`` under a ``BUFx24`` root), clusters of
-   40 registers within 70 um, and the SRAM clock pins taken off. In trials
+   30 registers within 50 um, and the SRAM clock pins taken off. In trials
    on one placement, SLVT buffers took the mean register arrival from 410 to
-   364 ps at SS against LVT, and the larger clusters removed one level. They are about 1,100 of 150,000 cells, which
-   leaves the SLVT share far below its limit of 28%.
-3. The builder's delay buffers are removed. A gate with at most 40
-   registers drives them directly, in copies of at most 12 registers, and
-   the builder's buffers below it are removed.
-4. Every leaf driver (a buffer or gate whose output reaches register clock
+   364 ps at SS against LVT. Leaves of 40 registers, the clusters of runs 10
+   to 22, read 50 to 81 ps at TT on run 22's routed wires, over the limit
+   below, where placement estimates gave them 25 to 49 ps. The tree's
+   buffers are about 1,500 of 150,000 cells, which leaves the SLVT share far
+   below its limit of 28%.
+3. The builder's delay buffers are removed. Every gate with at most 40
+   registers, copied or not, drives its registers directly, and the
+   builder's buffers below it are removed.
+4. Clock slew. Every net of the tree except the SRAM branch whose clock pins
+   (of registers and gates) see more than 45 ps at TT, on placement
+   estimates with clock wires on M4, is mended. The step runs in rounds
+   until no clock pin is over that aim, at most three. Buffer inputs are not
+   judged, since a new level leaves the long wire at its buffers' inputs.
+
+   - A net driven by a gate gets the gate one size larger on the ladder
+     ``ICGx1``, ``ICGx2``, ``ICGx3``, ``ICGx4``, ``ICGx5``, or two sizes
+     where the pin is over 63 ps.
+   - A net driven by a buffer has its sinks split into groups of at most 24
+     whose bounding box is at most 30 um on its longer side, by halving
+     along that side. Distances are Manhattan, between the buffer's centre
+     and the mean position of a group's sinks. Where every group lies within
+     25 um of the buffer, the group nearest the buffer stays on it, and each
+     other group gets a copy of the buffer at its centre, fed from the
+     buffer's own input, whose net then grows by no more than that.
+     Otherwise every group, the nearest too, gets a new SLVT ``BUFx8`` at
+     its centre, fed from the buffer's output, so that all sinks of the net
+     stay one level lower together. A net whose sinks form one group beside
+     the buffer is halved into two such groups, the second on a copy.
+
+   This step comes before the leaf balancing, which then balances the new
+   levels with the rest.
+5. Every leaf driver (a buffer or gate whose output reaches register clock
    pins) that arrives more than 15 ps before the target gets an SLVT
    ``BUFx2`` delay cell at its input, round by round, until no leaf is
    early. When every leaf below a gate is early, the cell goes in front of
@@ -898,9 +930,11 @@ and one at the north end of each pin channel, which drives the two clock
 pins of its pair. The branch leads the mean arrival at the registers that
 write the SRAMs by 100 to 130 ps at SS, judged on the routed wires. The lead
 grew by 5 to 40 ps from the tree stage to the routed wires in every run, so
-it is set near the low end at the tree stage, by delay buffers at the branch
-root, and trimmed on the routed database by Vt swaps of the branch's
-buffers, which keep their footprint. At FF the lead is 1.25 to 1.37 times
+in run 22 it fell by 7.1 ps, so it is set at the middle of the window
+(115 ps) at the tree stage, by delay buffers at the branch root or, where
+the lead is short, by larger or faster buffers along the branch, and
+trimmed on the routed database by Vt swaps of the branch's buffers, which
+keep their footprint. At FF the lead is 1.25 to 1.37 times
 smaller on the built trees, about 73 to 104 ps, which must cover the
 macros' 50 ps of hold and the SRAM view's derate against the earliest
 writer. Hold at every SRAM input pin is timed at FF. The
@@ -909,10 +943,21 @@ about 580 ps to spare. The SRAM timing rests on a typical-only model, so
 these figures are estimates.
 
 The clock stage stops when the spread, the port-register match, the 400 ps
-bound or the SRAM lead is missed. Clock pins must stay under 60 ps of slew
-at TT. On run 21's trial tree the worst was under that limit at TT on
-placement estimates, and the sign-off's ``clocks`` check judges it on the
-routed wires.
+bound or the SRAM lead is missed, or when a clock pin of a register, gate
+or macro is over 60 ps of slew at TT on its placement estimates with clock
+wires on M4. It lists the buffer inputs over 60 ps as well. Clock pins must
+stay under 60 ps of slew at TT, and the sign-off's ``clocks`` check judges
+that on the routed wires. The SDC sets no slew limit on clock paths, so
+buffer inputs are held to Liberty's limit by the ``electrical`` check.
+
+Placement estimates read the leaves of run 22 at 25 to 49 ps at TT where
+their routed wires gave 50 to 81 ps, while its global routes read more
+slew than the routed wires (227 clock pins over 60 ps against 165). The
+global route stage therefore judges the clock pins again at TT on the
+global routes, with an aim of 54 ps, and mends each net over it by the rule
+of step 4, before its timing repair. It does not balance the leaves again.
+Its copies add no level, and the hold repair that follows times any level
+that it adds.
 
 The power grid runs M1 and M2 rails under straps on M5, M6 and M7, and an M8
 and M9 mesh that carries nothing else. Every M9 strap is a supply pin of the
