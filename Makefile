@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn place global_place clock_tree cts global_route route fill eco_repair timing_eco incremental_eco closure_eco final views pin-order-doc views-check views-check-selftest check-floorplan check-floorplan-selftest check-layout check-layout-selftest check-eco-wires check-eco-wires-selftest ir-estimate early signoff clean
+.PHONY: all synth floorplan pdn place global_place clock_tree cts clock_slew global_route route fill eco_repair timing_eco incremental_eco closure_eco final views pin-order-doc views-check views-check-selftest check-floorplan check-floorplan-selftest check-layout check-layout-selftest check-eco-wires check-eco-wires-selftest ir-estimate early signoff clean
 
 all: place
 
@@ -59,8 +59,11 @@ clock_tree: place
 cts: clock_tree
 	$(call stage,cts,clock_tree,flow/$(DESIGN)/clock_repair.tcl flow/$(DESIGN)/clock_settings.tcl flow/$(DESIGN)/scan.tcl flow/$(DESIGN)/scan_order.tcl flow/lib/clock.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/clock_repair.tcl,$(BUILD_DIR)/cts.odb)
 
-global_route: cts
-	$(call stage,global_route,cts,flow/$(DESIGN)/global_route.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/global_route.tcl,$(BUILD_DIR)/global_route.odb)
+clock_slew: cts
+	$(call stage,clock_slew,cts,flow/$(DESIGN)/clock_slew.tcl flow/$(DESIGN)/clock_settings.tcl flow/lib/clock.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/clock_slew.tcl,$(BUILD_DIR)/clock_slew.odb)
+
+global_route: clock_slew
+	$(call stage,global_route,clock_slew,flow/$(DESIGN)/global_route.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/global_route.tcl,$(BUILD_DIR)/global_route.odb)
 
 # The detailed router keeps every finished worker's checker until its batch of about 850 workers
 # ends, about 33 MB a worker on this die, which took run 22's route to 47.7 GB with glibc's

@@ -3,9 +3,9 @@
 source flow/elgon_gfpm/setup.tcl
 source flow/lib/open.tcl
 source flow/lib/report.tcl
-set thread_count 8
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set ::clock_tree_built 1
-open_stage cts
+open_stage clock_slew
 
 # Leave half of M2 to the router's pin access. With the platform's 0.25 on every layer, M2 held
 # two thirds of the first detailed-route pass's 64,077 violations; with 0.5 on M2, the same
@@ -40,9 +40,9 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 report_progress "repair_timing"
 
-# Repair hold at both corners on the global routes, 10 ps above the limit. Run 17's routed hold
-# was 3.5 ps worse than its global-route hold, and the margin leaves room for the setup ECO.
-repair_timing -hold -hold_margin 10 -verbose
+# Repair hold at both corners on the global routes, 15 ps above the limit. Routed hold was 3.5 ps
+# worse than global-route hold in run 17 and 8.1 ps worse in run 22 (-4.2 against -12.3 ps at FF).
+repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_hold.rpt
