@@ -952,12 +952,12 @@ buffer inputs are held to Liberty's limit by the ``electrical`` check.
 
 Placement estimates read the leaves of run 22 at 25 to 49 ps at TT where
 their routed wires gave 50 to 81 ps, while its global routes read more
-slew than the routed wires (227 clock pins over 60 ps against 165). The
-global route stage therefore judges the clock pins again at TT on the
-global routes, with an aim of 54 ps, and mends each net over it by the rule
-of step 4, before its timing repair. It does not balance the leaves again.
-Its copies add no level, and the hold repair that follows times any level
-that it adds.
+slew than the routed wires (227 clock pins over 60 ps against 165). A
+stage after the tree therefore routes globally, judges the clock pins again
+at TT on the global routes, with an aim of 54 ps, and mends each net over it
+by the rule of step 4. The global route stage then routes again and repairs.
+The leaves are not balanced again. A copy adds no level, and the hold repair
+on the global routes times any level that the mend adds.
 
 The power grid runs M1 and M2 rails under straps on M5, M6 and M7, and an M8
 and M9 mesh that carries nothing else. Every M9 strap is a supply pin of the
