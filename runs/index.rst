@@ -251,3 +251,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - 1,346 after iteration 3 of the second attempt, not converging
      - 158,937 (1,897 added)
      - not measured
+   * - `24 clock slew at the tree stage and on the global routes <24_tree_slew.rst>`_
+     - dfa96d8, 9a0d88b
+     - clock tree again from run 22's placement (small gates copied before the builder, clusters of 30, a slew step), a clock_slew stage on the global routes, the detailed route with 14 threads and jemalloc (clean, 2 h 17 min, 46.7 GB) and the final from the fill; whole sign-off run not ended
+     - +20.7 on the global routes after repair; +14.6 routed (the flow's own timing)
+     - 0.0
+     - +10.8 (FF, global route, 4,453 more buffers); +0.1 (FF, routed, the flow's own timing)
+     - 0
+     - 0 (router's checker)
+     - 158,326 at global route
+     - not measured

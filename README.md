@@ -10,22 +10,22 @@ delineator, an extractor and a cut-through RX FIFO. A 32-bit register port on
 its own clock holds the enables, the payload type, the counters and the
 interrupt.
 
-![Routed layout of run 22 on the fixed outline, macro row along the south edge](runs/route22.png)
+![Routed layout of run 24 on the fixed outline, macro row along the south edge](runs/route24.png)
 
-Neither revision is signed off. The current level (run 22) is built from
+Neither revision is signed off. The current level (run 24) is built from
 the synthesis that repeats exactly (137,607 cells) on the outline fixed at
-RTL freeze (485.568 x 111.51 um), with the denser power grid and the clock
-tree built through the gates. It is routed in detail, clean by the router's
-own checker. The sign-off's run on that route, with no timing ECO, passed
-setup at every corner, the IR drop (1.24%), routing, DRC and LVS. Hold
-misses by 12.3 ps at FF, and 165 of the 29,960 clock pins are over the 60 ps
-slew limit at TT, on gate-tree nets that were stretched after the tree
-builder ran. The timing ECO that mends them (run 23) places its cells, but
-the router's incremental route of its 3,033 nets did not converge in 4 h 11
-min, so no routed database carries it yet. The functional ECO revision
-exists as RTL and bench patches and a layout script, and has not been laid
-out on this level. Every miss is listed in `signoff/pending`. There is no
-release yet.
+RTL freeze (485.568 x 111.51 um), with a clock tree rebuilt to meet the
+clock-pin slew limit: the small clock gates are copied before the tree
+builder, a slew step mends the slow nets at the tree stage, and a stage of
+its own judges every clock pin again on the global routes. On those routes
+no clock pin is over 60 ps at TT (227 were in run 22), hold is met at FF
+and setup at SS has +20.7 ps. The detailed route, with jemalloc and 14
+threads, ended clean in 2 h 17 min at 46.7 GB, against 4 h 8 min in run 22.
+On the final database's extraction the flow reads +14.6 ps of setup at SS
+and +0.1 ps of hold at FF. No whole sign-off run of this level has ended
+yet; the last one, on run 22's route, gave SIGNOFF FAIL. The functional ECO revision exists as RTL and bench patches and
+a layout script, and has not been laid out on this level. Every miss is
+listed in `signoff/pending`. There is no release yet.
 
 ## Targets and results
 
@@ -43,18 +43,18 @@ commit.
 | Netlist against the RTL, equivalence | every item passes | `rtl` and `equiv` pass on run 21's clock tree database, gate copies included | not run | runs/21 | met before routing |
 | Outline | die at most 54,200 um2, about 4.5:1 | 485.568 x 111.51 um, 54,146 um2 (4.35:1) | the same die | runs/21, 5467391 | met |
 | Core clock at SS, placed | slack not negative, +25 ps aimed | +33.1 ps, TNS 0 | not laid out | runs/21 | met |
-| Clock tree at SS | spread at most 60 ps, at most 400 ps, port registers within 30 ps of the mean, aim of 300 ps | 344.3 to 394.1 ps (49.8 ps), mean 356.5 ps, port registers 345.8 to 375.2 ps; aim of 300 ps not reached | frozen | runs/21 | met at the tree stage |
-| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 95.8 ps at SS, 77.7 ps at FF on the routed wires of run 22 (102.9 ps at the tree stage); the timing ECO reads 111.6 ps at SS with an SLVT `BUFx16f` at the branch root, not routed (run 23) | frozen | runs/22, runs/23 | missed |
-| Core clock at SS after global route | slack not negative, +20 ps aimed | +20.9 ps, TNS 0, after a repair of every violating endpoint with ten passes and the hold repair | not laid out | runs/22, 20dbc1e | met |
-| Hold after global route | slack not negative at FF and SS | -4.2 ps at FF after 1,864 hold buffers, in the RX FIFO's column 2 holding registers, whose gated clock arrives about 70 ps late at FF behind a 268 um gate-tree net | not laid out | runs/22, 20dbc1e | open |
-| Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | setup met everywhere; hold -12.3 ps at FF (379 endpoints) and -2.6 ps at TT (5), met at SS, with no timing ECO; the ECO's 1,839 delay cells read +4.9 ps at FF with their nets unrouted (run 23) | not laid out | runs/22, runs/23 | open for hold |
-| Clock pin slew | at most 60 ps at TT | 165 of 29,960 clock pins over the limit at TT on the routed wires, up to 119.5 ps (227 on the global routes, up to 202 ps); the timing ECO gives 16 nets 46 buffers and 2 gates a larger size, not routed (run 23) | frozen | runs/22, runs/23, d7ce14d | open |
-| Global route | no overflow | no overflow, 1,489,077 um, M5 14.7% and M7 2.1% used on the denser grid | not laid out | runs/21, 97bc98b | met |
-| Utilization of the placeable area | 48% at start, at most 65% | 48.0% synthesized, 56.0% placed, 58.2% after the tree, 58.7% at global route | | runs/21 | met |
-| SLVT share | at most 28% | 1.9% at global route | | runs/21 | met |
+| Clock tree at SS | spread at most 60 ps, at most 400 ps, port registers within 30 ps of the mean, aim of 300 ps | 331.4 to 361.3 ps (29.9 ps), mean 344.9 ps, port registers 333.7 to 355.4 ps; FF spread 37.8 ps; aim of 300 ps not reached | frozen | runs/24, dfa96d8 | met at the tree stage |
+| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 118.3 ps at SS and 81.1 ps at FF at the tree stage of run 24; 95.8 ps at SS on run 22's routed wires; not yet read on run 24's | frozen | runs/24, runs/22 | open until read on the routed wires |
+| Core clock at SS after global route | slack not negative, +20 ps aimed | +20.7 ps, TNS 0, after the setup and hold repairs | not laid out | runs/24 | met |
+| Hold after global route | slack not negative at FF and SS | +10.8 ps at FF after 4,453 hold buffers at a 15 ps margin (3,033 more at the cts stage) | not laid out | runs/24, 9a0d88b | met |
+| Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | the flow's own timing of run 24's final extraction: +14.6 ps of setup at SS and +0.1 ps of hold at FF (func mode); the sign-off's figures are not in yet. Run 22 gave hold -12.3 ps at FF | not laid out | runs/24, runs/22 | open until signed |
+| Clock pin slew | at most 60 ps at TT | none of 30,048 clock pins over the limit at TT on run 24's global routes (worst 54.4 ps), against 227 on run 22's; not yet read on the routed wires | frozen | runs/24 | open until signed |
+| Global route | no overflow | no overflow, 1,492,145 um | not laid out | runs/24 | met |
+| Utilization of the placeable area | 48% at start, at most 65% | 48.0% synthesized, 56.0% placed, 58.2% after the tree, 59.1% at global route | | runs/21, runs/24 | met |
+| SLVT share | at most 28% | 2.0% at global route | | runs/24 | met |
 | Static IR drop | at most 3% per rail | 1.24% on VDD and 0.85% on VSS, signed on run 22's plain route (estimated 1.43% and 0.98% on run 16's layout) | not run | runs/22 | met |
-| Detailed route, DRC, LVS | no violation | the route of run 22 ended with no violation of the router's checker and no antenna violation, in 3 h 45 min at 47.7 GB; the sign-off's routing, drc (118 of 588 windows) and lvs checks are clean on it | not run | runs/22 | met |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on run 22's plain route, with no timing ECO, in 2 h 5 min: 21 checks pass; slack (hold at FF and TT), electrical (4 data pins, 2 port buffers) and record fail, clocks is open (165 pins), and routing, ir, drc and lvs fail only on their emptied open items | not run | runs/22 | open |
+| Detailed route, DRC, LVS | no violation | run 24's route ended with no violation of the router's checker and no antenna violation, in 2 h 17 min for the stage at 46.7 GB (14 threads, jemalloc); the sign-off's routing, drc and lvs checks were clean on run 22's route | not run | runs/24, runs/22 | met by the router, sign-off pending |
+| Whole sign-off run, both modes | SIGNOFF PASS | not ended on run 24; SIGNOFF FAIL on run 22's plain route in 2 h 5 min (21 checks pass; hold, clock slew, electrical and record fail) | not run | runs/22, runs/24 | open |
 | Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from run 16's final database and read back by `views-check` | not built, since no ECO layout is routed | `make views`, 3a216dd | open |
 | CI | passes, aim of 20 minutes | passes in 31 min on 7 of the 15 cores beside the last iterations of a route, from a clean clone of dcdd179 with an empty HOME | | `.ci/run` | passes, over the aim |
 
@@ -88,21 +88,25 @@ mutants check took 1,708 s with 3 jobs.
 `make signoff` rebuilds everything from a clean checkout and signs it off:
 synthesis, floorplan, power grid, placement (`place`), the clock tree
 (`clock_tree`, then `cts`, which sets the SRAM lead, stops on a miss of the
-tree's limits and orders the chains by clock leaf), global and detailed
-routing (`global_route`, `route`), the fillers (`fill`), the timing ECO
+tree's limits and orders the chains by clock leaf), the clock-pin check on
+the global routes (`clock_slew`), global and detailed routing
+(`global_route`, `route`), the fillers (`fill`), the timing ECO
 (`eco_repair`, then `timing_eco` or, with `FINAL_FROM=incremental_eco`,
 the router's incremental route), the final database, netlist and GDS (`final`),
 the hand-off views (`views`, read back by `views-check`), the whole sign-off
 run in both modes, and the project's own checks beside it: `check-layout`
 (utilization, SLVT share and the SRAM clock lead), `scan-shift` (a pattern
 through all sixteen chains of the final netlist in Verilator), `x-check` and
-`check-eco-wires`, each with a selftest on its bad cases. Each stage is
-reused when the content of its inputs is unchanged. It takes longer than one
-session today: the detailed route alone ran 3 h 15 min and peaked at 46.4 GB
-(run 17), and the whole sign-off run 3 h 40 min (run 16), so run it alone on
-the machine. Every routed figure of the flow comes from the extracted wires,
-read back at each corner, and a stage saves its database before it extracts,
-because the extractor drops the router's patches.
+`check-eco-wires`, each with a selftest on its bad cases. With
+`FINAL_FROM=fill` the final database is the plain route's, without the
+timing ECO. Each stage is reused when the content of its inputs is
+unchanged. It takes longer than one session today. In run 24 the stages
+from the tree to the final database took 3 h 14 min for `global_route` and
+`route` together (68 and 137 min, with 14 threads), the detailed route
+peaked at 46.7 GB, and run 22's whole sign-off run took 2 h 5 min, so run it
+alone on the machine. Every routed figure of the flow comes from the
+extracted wires, read back at each corner, and a stage saves its database
+before it extracts, because the extractor drops the router's patches.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `global_place`,
 `lint`, `model-test`, `cases`, `bench-selftest`, `function`, `mutants`,
@@ -136,20 +140,18 @@ are `doc/integration.rst`, with the pin order in `doc/pin_order.rst`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- The clock tree's slew. The tree builder makes wide leaves for the clock
-  gates, and the gate copies and the leaf balancing stretch them further,
-  so 165 clock pins are over the limit at TT on the routed wires and the gated RX holding
-  registers arrive about 70 ps late at FF. The clock stage needs a slew
-  step built as review row K1 says, and the level then needs its global and
-  detailed routes again (run 22).
-- The SRAM lead, 95.8 ps at SS on the routed wires against 100 to 130 ps.
-- The timing ECO's route. Its edits on run 22's route (run 23) judge clock
-  slew at TT and keep hold at -26.1 ps before the delay cells, but the
-  router's incremental route of the 3,033 changed nets stopped at 1,346
-  markers, most of them on the FIFOs' holding-register gate nets, after
-  4 h 11 min.
-- The run time of `make signoff`, which must fall under six hours: run 22's
-  route alone took 4 h 8 min and more memory than the machine has, and an
-  incremental ECO route costs as much as a full one (run 23).
-- The clock tree's insertion delay (356.5 ps mean against an aim of 300 ps).
+- The sign-off of run 24's plain route, whose whole run had not ended at
+  the last commit. On the flow's own timing hold at FF is met by only
+  +0.1 ps, and the two reset inputs still meet logic with no buffer, which
+  the sign-off's electrical check failed on run 22.
+- The SRAM lead, 118.3 ps at SS at the tree stage of run 24, not yet read
+  on its routed wires (95.8 ps on run 22's).
+- The timing ECO's route. Its edits on run 22's route (run 23) were not
+  routed: the router's incremental route of the 3,033 changed nets stopped
+  at 1,346 markers after 4 h 11 min.
+- The run time of `make signoff`, which must fall under six hours: the
+  route now takes 2 h 17 min, but the stages from synthesis to the final
+  database (about 5 h in run 24) and the sign-off run (2 h 5 min in run
+  22) still add up to about 7 h.
+- The clock tree's insertion delay (344.9 ps mean against an aim of 300 ps).
 - The functional ECO's layout on this level, its sign-off and its views.
