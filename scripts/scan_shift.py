@@ -16,7 +16,7 @@ from sim_common import fail, say
 CHAINS = 16
 CHAIN_CLOCKS = ["core_clk"] * 15 + ["reg_clk"]
 BENCH = "tb/scan_shift_tb.sv"
-MODELS = ["tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/fakeram_256x64.sv"]
+MODELS = ["tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/ICG_sizes_ASAP7_75t_L.sv", "tb/models/fakeram_256x64.sv"]
 VERILATOR_FLAGS = ["--binary", "--timing", "-j", "2", "--threads", "1", "--top-module", "scan_shift_tb",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD"]
 

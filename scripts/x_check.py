@@ -13,7 +13,7 @@ import sim_common as common
 from sim_common import fail, say
 
 BENCH = "tb/reset_x_tb.sv"
-MODELS = ["tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/fakeram_256x64.sv"]
+MODELS = ["tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/ICG_sizes_ASAP7_75t_L.sv", "tb/models/fakeram_256x64.sv"]
 IVERILOG_FLAGS = ["-g2012", "-s", "reset_x_tb"]
 
 
