@@ -12,6 +12,28 @@ open_stage clock_slew
 # clock-tree database gave 52,244 after that pass and no global-route overflow (run 09).
 set_global_routing_layer_adjustment M2 0.5
 
+# Buffer each input port that meets logic directly, since the sign-off wants a buffer or pad at
+# every port that switches. The placement's repair left the two reset inputs without one (run 22).
+set port_buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {core_clk reg_clk}} continue
+  set loads [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {![llength $loads]} continue
+  set box [$bterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin] + $dbu), [$core xMax] - $dbu) / $dbu}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin] + $dbu), [$core yMax] - $dbu) / $dbu}]
+  set name port_buffer_[regsub -all {[\[\]]} [$bterm getName] _]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  puts [format "global route: input %s buffered at (%.1f, %.1f) um" [$bterm getName] $x $y]
+}
+detailed_placement
+
 # Route the clock nets first on the planned layers, then every signal net
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -22,8 +44,9 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -global_routing
 
-# Repair slew and capacitance on the routed wires
-repair_design -verbose
+# Repair slew and capacitance on the routed wires, slew to 10% under the limit. Four read data
+# pins of the TX FIFO's column 2 macros reached 346 ps at SS on run 22's routed wires, over 320.
+repair_design -slew_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
