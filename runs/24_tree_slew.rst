@@ -236,6 +236,13 @@ timing in the func mode reads::
     worst setup slack at SS 14.6 ps, TNS 0.0 ps
     worst hold slack at FF 0.1 ps, TNS 0.0 ps
 
+A session of its own read the final database with the final extraction and
+the TT views (the extraction that gave the sign-off's own slews in run 23):
+no clock pin of the 30,048 is over 60 ps at TT, worst 55.6 ps, against 165
+over the limit and 119.5 ps on run 22's routed wires. 34 of the 3,047
+buffer inputs of the tree are over 60 ps, up to 172.6 ps at the level below
+the gate tree's net ``net17292`` and 171.7 ps at ``sram_clock_fifo1/A``.
+
 The worst hold endpoints at FF are the RX frame queue's entries
 (``u_rx_fifo.u_queue.entries[246][2]/D`` at +0.11 ps, then +0.43, +0.73 and
 +1.02 ps), behind the queue's shift gate. Routing thus took 10.7 ps of the
@@ -285,6 +292,29 @@ Stage times
 The stages take about 5 h, and with the sign-off run the base revision
 alone needs about 7 h, over the six hours that one session allows.
 
+Project checks
+--------------
+
+The project's checks ran beside the sign-off run. ``scan-shift`` stopped on
+the final netlist with ``no simulation model for ICGx3_ASAP7_75t_L``: the
+slew step had enlarged six gates, and the check modelled only the ``ICGx2``
+of the synthesis. Its selftest failed for the same reason. With models of
+the larger gates (51151f6), ``make scan-shift`` passes on the same netlist::
+
+    PASS scan-shift: 16 chains shift with their length and inversion (534 s)
+
+``x-check`` and its selftest pass with the models added.
+
+Mends for the next rebuild
+--------------------------
+
+56e5593 gives the global route stage a buffer at each input port that
+meets logic directly and a slew repair to 10% under the limit. Run alone on
+this run's clock_slew database, the port step buffered ``core_rst_n``,
+``reg_rst_n``, ``framer_rx_valid[0]`` and ``[1]`` and ``scan_en``. Neither
+mend has been through a global route, and this run's databases do not
+carry them.
+
 What is open
 ------------
 
@@ -295,7 +325,7 @@ What is open
   column 2 read data had 4 pins over 320 ps at SS on run 22: this run's
   flow adds no port buffer and no slew margin before routing, so the
   sign-off's electrical check is expected to fail as it did on run 22.
-- The clock-pin slew and the SRAM lead have not been read on this run's
-  routed wires.
+- The SRAM lead has not been read on this run's routed wires, and the
+  clock-pin slew only by the flow's extraction.
 - The flow's hold at FF is +0.1 ps; TT hold, which run 22 missed by 2.6 ps,
   is not repaired by the flow and waits for the sign-off.

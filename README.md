@@ -48,7 +48,7 @@ commit.
 | Core clock at SS after global route | slack not negative, +20 ps aimed | +20.7 ps, TNS 0, after the setup and hold repairs | not laid out | runs/24 | met |
 | Hold after global route | slack not negative at FF and SS | +10.8 ps at FF after 4,453 hold buffers at a 15 ps margin (3,033 more at the cts stage) | not laid out | runs/24, 9a0d88b | met |
 | Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | the flow's own timing of run 24's final extraction: +14.6 ps of setup at SS and +0.1 ps of hold at FF (func mode); the sign-off's figures are not in yet. Run 22 gave hold -12.3 ps at FF | not laid out | runs/24, runs/22 | open until signed |
-| Clock pin slew | at most 60 ps at TT | none of 30,048 clock pins over the limit at TT on run 24's global routes (worst 54.4 ps), against 227 on run 22's; not yet read on the routed wires | frozen | runs/24 | open until signed |
+| Clock pin slew | at most 60 ps at TT | none of 30,048 clock pins over the limit at TT on run 24's routed wires by the final extraction (worst 55.6 ps) and on its global routes (worst 54.4 ps), against 165 routed and 227 on the global routes in run 22 | frozen | runs/24 | met by the flow's extraction, sign-off pending |
 | Global route | no overflow | no overflow, 1,492,145 um | not laid out | runs/24 | met |
 | Utilization of the placeable area | 48% at start, at most 65% | 48.0% synthesized, 56.0% placed, 58.2% after the tree, 59.1% at global route | | runs/21, runs/24 | met |
 | SLVT share | at most 28% | 2.0% at global route | | runs/24 | met |
@@ -143,7 +143,8 @@ The list with figures is in `signoff/pending`. The main ones:
 - The sign-off of run 24's plain route, whose whole run had not ended at
   the last commit. On the flow's own timing hold at FF is met by only
   +0.1 ps, and the two reset inputs still meet logic with no buffer, which
-  the sign-off's electrical check failed on run 22.
+  the sign-off's electrical check failed on run 22. The global route stage
+  now buffers them, but no route carries that yet.
 - The SRAM lead, 118.3 ps at SS at the tree stage of run 24, not yet read
   on its routed wires (95.8 ps on run 22's).
 - The timing ECO's route. Its edits on run 22's route (run 23) were not
