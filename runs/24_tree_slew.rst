@@ -315,16 +315,44 @@ this run's clock_slew database, the port step buffered ``core_rst_n``,
 mend has been through a global route, and this run's databases do not
 carry them.
 
+Sign-off
+--------
+
+``make signoff FINAL_FROM=fill SIGNOFF_ARGS=--record`` was started after
+the final stage. The figures below are from the checks that had ended at
+this commit; the run itself had not.
+
+- ``slack``: setup and hold met in both modes at SS, TT and FF. Setup is
+  +14.6 ps at SS in the func mode (+518.5 ps in the shift mode). The worst
+  hold slack is +0.1 ps at FF, +9.2 ps at TT and +23.1 ps at SS. The check
+  failed on one item only, the open item for hold that this run no longer
+  needs (``nothing fails under the pending row elgon_gfpm:slack:hold/*:
+  remove the row``); the row is removed.
+- ``electrical``: 4 pins over 320 ps at SS (``place4912/A`` at 360.6 ps),
+  and ``core_rst_n``, ``framer_rx_valid[1]`` and ``reg_rst_n`` with no port
+  buffer. Both stay open, and 56e5593 mends them in the flow.
+- ``gatesim``: 15 of 16 items pass. The run registers with seed 2 fails on
+  the final netlist::
+
+      BENCH FAIL [registers] cycle 3254, 2892.806 ns: RX frame 25 of 165 bytes was not delivered, although the backlog had room (judged in line beat 638 at cycle 3203, client bytes from line byte 20447, backlog 1 words held, 4 free after the drain, 2 written in the beat; ...)
+
+  It passes on the synthesized netlist and on the RTL. The random start
+  state of the unreset registers differs between the netlists and moves the
+  traffic (98 frames delivered against 99), and the bench judges only the
+  backlog. ``rx_extract`` keeps a new frame only with at least three FIFO
+  word credits, where the specification asks for one free word, so this is
+  likely the first run that separates the two rules (open item
+  ``backlog_free_words``). It is listed as a miss and not yet traced.
+- ``equiv``, ``rtl``, ``bench``, ``coverage``, ``crossings``, ``lvs``,
+  ``grid``, ``parasitics`` and ``corners`` pass.
+
 What is open
 ------------
 
-- The whole sign-off run of this level (``make signoff FINAL_FROM=fill
-  SIGNOFF_ARGS=--record``) was started after the final stage and had not
-  ended when this record was written.
-- The two reset inputs still meet logic with no buffer, and the TX FIFO's
-  column 2 read data had 4 pins over 320 ps at SS on run 22: this run's
-  flow adds no port buffer and no slew margin before routing, so the
-  sign-off's electrical check is expected to fail as it did on run 22.
+- The rest of the whole sign-off run (routing, drc, ir, clocks and the
+  record).
+- The gate-level failure of the run registers with seed 2.
+- The port buffers and the 4 slew pins, mended in the flow but not routed.
 - The SRAM lead has not been read on this run's routed wires, and the
   clock-pin slew only by the flow's extraction.
 - The flow's hold at FF is +0.1 ps; TT hold, which run 22 missed by 2.6 ps,
