@@ -21,9 +21,11 @@ its own judges every clock pin again on the global routes. On those routes
 no clock pin is over 60 ps at TT (227 were in run 22), hold is met at FF
 and setup at SS has +20.7 ps. The detailed route, with jemalloc and 14
 threads, ended clean in 2 h 17 min at 46.7 GB, against 4 h 8 min in run 22.
-On the final database's extraction the flow reads +14.6 ps of setup at SS
-and +0.1 ps of hold at FF. No whole sign-off run of this level has ended
-yet; the last one, on run 22's route, gave SIGNOFF FAIL. The functional ECO revision exists as RTL and bench patches and
+Its sign-off run, not yet ended at the last commit, passed setup and hold
+in both modes at every corner (hold +0.1 ps at FF), the bench, equivalence
+and LVS. It fails on 4 data pins over the slew limit and 3 ports without a
+buffer, which the global route stage now mends for the next rebuild, and
+on one gate-level bench run whose cause is not yet traced. The functional ECO revision exists as RTL and bench patches and
 a layout script, and has not been laid out on this level. Every miss is
 listed in `signoff/pending`. There is no release yet.
 
@@ -47,7 +49,7 @@ commit.
 | SRAM clock lead | 100 to 130 ps at SS on the routed wires | 118.3 ps at SS and 81.1 ps at FF at the tree stage of run 24; 95.8 ps at SS on run 22's routed wires; not yet read on run 24's | frozen | runs/24, runs/22 | open until read on the routed wires |
 | Core clock at SS after global route | slack not negative, +20 ps aimed | +20.7 ps, TNS 0, after the setup and hold repairs | not laid out | runs/24 | met |
 | Hold after global route | slack not negative at FF and SS | +10.8 ps at FF after 4,453 hold buffers at a 15 ps margin (3,033 more at the cts stage) | not laid out | runs/24, 9a0d88b | met |
-| Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | the flow's own timing of run 24's final extraction: +14.6 ps of setup at SS and +0.1 ps of hold at FF (func mode); the sign-off's figures are not in yet. Run 22 gave hold -12.3 ps at FF | not laid out | runs/24, runs/22 | open until signed |
+| Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | met in both modes at every corner on run 24's plain route: setup +14.6 ps at SS, hold +0.1 ps at FF, +9.2 ps at TT and +23.1 ps at SS (run 22: hold -12.3 ps at FF) | not laid out | runs/24 | met |
 | Clock pin slew | at most 60 ps at TT | none of 30,048 clock pins over the limit at TT on run 24's routed wires by the final extraction (worst 55.6 ps) and on its global routes (worst 54.4 ps), against 165 routed and 227 on the global routes in run 22 | frozen | runs/24 | met by the flow's extraction, sign-off pending |
 | Global route | no overflow | no overflow, 1,492,145 um | not laid out | runs/24 | met |
 | Utilization of the placeable area | 48% at start, at most 65% | 48.0% synthesized, 56.0% placed, 58.2% after the tree, 59.1% at global route | | runs/21, runs/24 | met |
@@ -140,11 +142,13 @@ are `doc/integration.rst`, with the pin order in `doc/pin_order.rst`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- The sign-off of run 24's plain route, whose whole run had not ended at
-  the last commit. On the flow's own timing hold at FF is met by only
-  +0.1 ps, and the two reset inputs still meet logic with no buffer, which
-  the sign-off's electrical check failed on run 22. The global route stage
-  now buffers them, but no route carries that yet.
+- The rest of run 24's sign-off run, which had not ended at the last
+  commit. Hold at FF is met by only +0.1 ps.
+- The gate-level run registers with seed 2, which fails on run 24's final
+  netlist and passes on the RTL; likely the extractor's rule of three FIFO
+  word credits against the specification's one free word.
+- 4 data pins over 320 ps at SS and 3 inputs without a port buffer. The
+  global route stage now mends both, but no route carries that yet.
 - The SRAM lead, 118.3 ps at SS at the tree stage of run 24, not yet read
   on its routed wires (95.8 ps on run 22's).
 - The timing ECO's route. Its edits on run 22's route (run 23) were not
