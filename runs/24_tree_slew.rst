@@ -343,13 +343,18 @@ this commit; the run itself had not.
   word credits, where the specification asks for one free word, so this is
   likely the first run that separates the two rules (open item
   ``backlog_free_words``). It is listed as a miss and not yet traced.
-- ``equiv``, ``rtl``, ``bench``, ``coverage``, ``crossings``, ``lvs``,
-  ``grid``, ``parasitics`` and ``corners`` pass.
+- ``clocks``: every clock pin within the 60 ps limit at TT, and the port
+  registers within their match. The check failed on one item only, the
+  open item for clock slew that this run no longer needs (``nothing fails
+  under the pending row elgon_gfpm:clocks:slew/*``); the row is removed.
+- ``equiv``, ``rtl``, ``bench``, ``coverage``, ``mutants``, ``crossings``,
+  ``lvs``, ``drc``, ``grid``, ``power``, ``macros``, ``parasitics``,
+  ``corners``, ``sdc``, ``constrained`` and ``exceptions`` pass.
 
 What is open
 ------------
 
-- The rest of the whole sign-off run (routing, drc, ir, clocks and the
+- The rest of the whole sign-off run (routing, ir, placement and the
   record).
 - The gate-level failure of the run registers with seed 2.
 - The port buffers and the 4 slew pins, mended in the flow but not routed.

@@ -22,8 +22,8 @@ no clock pin is over 60 ps at TT (227 were in run 22), hold is met at FF
 and setup at SS has +20.7 ps. The detailed route, with jemalloc and 14
 threads, ended clean in 2 h 17 min at 46.7 GB, against 4 h 8 min in run 22.
 Its sign-off run, not yet ended at the last commit, passed setup and hold
-in both modes at every corner (hold +0.1 ps at FF), the bench, equivalence
-and LVS. It fails on 4 data pins over the slew limit and 3 ports without a
+in both modes at every corner (hold +0.1 ps at FF), the clock-pin slew,
+the bench, equivalence, DRC and LVS. It fails on 4 data pins over the slew limit and 3 ports without a
 buffer, which the global route stage now mends for the next rebuild, and
 on one gate-level bench run whose cause is not yet traced. The functional ECO revision exists as RTL and bench patches and
 a layout script, and has not been laid out on this level. Every miss is
@@ -50,7 +50,7 @@ commit.
 | Core clock at SS after global route | slack not negative, +20 ps aimed | +20.7 ps, TNS 0, after the setup and hold repairs | not laid out | runs/24 | met |
 | Hold after global route | slack not negative at FF and SS | +10.8 ps at FF after 4,453 hold buffers at a 15 ps margin (3,033 more at the cts stage) | not laid out | runs/24, 9a0d88b | met |
 | Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | met in both modes at every corner on run 24's plain route: setup +14.6 ps at SS, hold +0.1 ps at FF, +9.2 ps at TT and +23.1 ps at SS (run 22: hold -12.3 ps at FF) | not laid out | runs/24 | met |
-| Clock pin slew | at most 60 ps at TT | none of 30,048 clock pins over the limit at TT on run 24's routed wires by the final extraction (worst 55.6 ps) and on its global routes (worst 54.4 ps), against 165 routed and 227 on the global routes in run 22 | frozen | runs/24 | met by the flow's extraction, sign-off pending |
+| Clock pin slew | at most 60 ps at TT | every clock pin within the limit by the sign-off's clocks check on run 24's plain route (worst 55.6 ps at TT on the flow's extraction), against 165 over it in run 22 | frozen | runs/24 | met |
 | Global route | no overflow | no overflow, 1,492,145 um | not laid out | runs/24 | met |
 | Utilization of the placeable area | 48% at start, at most 65% | 48.0% synthesized, 56.0% placed, 58.2% after the tree, 59.1% at global route | | runs/21, runs/24 | met |
 | SLVT share | at most 28% | 2.0% at global route | | runs/24 | met |
