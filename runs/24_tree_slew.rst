@@ -351,6 +351,13 @@ this commit; the run itself had not.
   ``lvs``, ``drc``, ``grid``, ``power``, ``macros``, ``parasitics``,
   ``corners``, ``sdc``, ``constrained`` and ``exceptions`` pass.
 
+The project checks beside it: ``check-layout`` passes (utilization 59.1%,
+SLVT 2.0%, and the SRAM lead at 112.7 ps at SS and 77.9 ps at FF on the
+routed wires, within the window of 100 to 130 ps), as do ``x-check`` and
+the selftests of both. ``views-check`` passes on the views written from
+the final database. ``scan-shift`` and its selftest failed for want of the
+larger gates' models, as above, and pass with them.
+
 What is open
 ------------
 

@@ -46,7 +46,7 @@ commit.
 | Outline | die at most 54,200 um2, about 4.5:1 | 485.568 x 111.51 um, 54,146 um2 (4.35:1) | the same die | runs/21, 5467391 | met |
 | Core clock at SS, placed | slack not negative, +25 ps aimed | +33.1 ps, TNS 0 | not laid out | runs/21 | met |
 | Clock tree at SS | spread at most 60 ps, at most 400 ps, port registers within 30 ps of the mean, aim of 300 ps | 331.4 to 361.3 ps (29.9 ps), mean 344.9 ps, port registers 333.7 to 355.4 ps; FF spread 37.8 ps; aim of 300 ps not reached | frozen | runs/24, dfa96d8 | met at the tree stage |
-| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 118.3 ps at SS and 81.1 ps at FF at the tree stage of run 24; 95.8 ps at SS on run 22's routed wires; not yet read on run 24's | frozen | runs/24, runs/22 | open until read on the routed wires |
+| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 112.7 ps at SS and 77.9 ps at FF on run 24's routed wires by `check-layout` (118.3 ps at its tree stage); run 22 had 95.8 ps | frozen | runs/24 | met |
 | Core clock at SS after global route | slack not negative, +20 ps aimed | +20.7 ps, TNS 0, after the setup and hold repairs | not laid out | runs/24 | met |
 | Hold after global route | slack not negative at FF and SS | +10.8 ps at FF after 4,453 hold buffers at a 15 ps margin (3,033 more at the cts stage) | not laid out | runs/24, 9a0d88b | met |
 | Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | met in both modes at every corner on run 24's plain route: setup +14.6 ps at SS, hold +0.1 ps at FF, +9.2 ps at TT and +23.1 ps at SS (run 22: hold -12.3 ps at FF) | not laid out | runs/24 | met |
@@ -57,7 +57,7 @@ commit.
 | Static IR drop | at most 3% per rail | 1.24% on VDD and 0.85% on VSS, signed on run 22's plain route (estimated 1.43% and 0.98% on run 16's layout) | not run | runs/22 | met |
 | Detailed route, DRC, LVS | no violation | run 24's route ended with no violation of the router's checker and no antenna violation, in 2 h 17 min for the stage at 46.7 GB (14 threads, jemalloc); the sign-off's routing, drc and lvs checks were clean on run 22's route | not run | runs/24, runs/22 | met by the router, sign-off pending |
 | Whole sign-off run, both modes | SIGNOFF PASS | not ended on run 24; SIGNOFF FAIL on run 22's plain route in 2 h 5 min (21 checks pass; hold, clock slew, electrical and record fail) | not run | runs/22, runs/24 | open |
-| Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from run 16's final database and read back by `views-check` | not built, since no ECO layout is routed | `make views`, 3a216dd | open |
+| Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from run 24's final database and read back by `views-check` (1,215 port bits) | not built, since no ECO layout is routed | `make views`, runs/24 | met for the base |
 | CI | passes, aim of 20 minutes | passes in 31 min on 7 of the 15 cores beside the last iterations of a route, from a clean clone of dcdd179 with an empty HOME | | `.ci/run` | passes, over the aim |
 
 ## Building and testing
@@ -149,8 +149,6 @@ The list with figures is in `signoff/pending`. The main ones:
   word credits against the specification's one free word.
 - 4 data pins over 320 ps at SS and 3 inputs without a port buffer. The
   global route stage now mends both, but no route carries that yet.
-- The SRAM lead, 118.3 ps at SS at the tree stage of run 24, not yet read
-  on its routed wires (95.8 ps on run 22's).
 - The timing ECO's route. Its edits on run 22's route (run 23) were not
   routed: the router's incremental route of the 3,033 changed nets stopped
   at 1,346 markers after 4 h 11 min.
