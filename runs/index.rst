@@ -253,10 +253,10 @@ standard cells, macros aside. Overflow is that of global routing.
      - not measured
    * - `24 clock slew at the tree stage and on the global routes <24_tree_slew.rst>`_
      - dfa96d8, 9a0d88b
-     - clock tree again from run 22's placement (small gates copied before the builder, clusters of 30, a slew step), a clock_slew stage on the global routes, the detailed route with 14 threads and jemalloc (clean, 2 h 17 min, 46.7 GB) and the final from the fill; whole sign-off run not ended
-     - +20.7 on the global routes after repair; +14.6 routed (the flow's own timing)
+     - clock tree again from run 22's placement (small gates copied before the builder, clusters of 30, a slew step), a clock_slew stage on the global routes, the detailed route with 14 threads and jemalloc (clean, 2 h 17 min, 46.7 GB) and the final from the fill; whole sign-off run SIGNOFF FAIL with 24 checks passed (setup, hold and clock slew met everywhere; one gate-level run fails, electrical open)
+     - +20.7 on the global routes after repair; +14.6 routed (sign-off)
      - 0.0
-     - +10.8 (FF, global route, 4,453 more buffers); +0.1 (FF, routed, the flow's own timing)
+     - +10.8 (FF, global route, 4,453 more buffers); +0.1 (FF, routed, sign-off), met at every corner in both modes
      - 0
      - 0 (router's checker)
      - 158,326 at global route

@@ -21,7 +21,7 @@ its own judges every clock pin again on the global routes. On those routes
 no clock pin is over 60 ps at TT (227 were in run 22), hold is met at FF
 and setup at SS has +20.7 ps. The detailed route, with jemalloc and 14
 threads, ended clean in 2 h 17 min at 46.7 GB, against 4 h 8 min in run 22.
-Its sign-off run, not yet ended at the last commit, passed setup and hold
+Its whole sign-off run gave SIGNOFF FAIL with 24 checks passed. It passed setup and hold
 in both modes at every corner (hold +0.1 ps at FF), the clock-pin slew,
 the bench, equivalence, DRC and LVS. It fails on 4 data pins over the slew limit and 3 ports without a
 buffer, which the global route stage now mends for the next rebuild, and
@@ -54,9 +54,9 @@ commit.
 | Global route | no overflow | no overflow, 1,492,145 um | not laid out | runs/24 | met |
 | Utilization of the placeable area | 48% at start, at most 65% | 48.0% synthesized, 56.0% placed, 58.2% after the tree, 59.1% at global route | | runs/21, runs/24 | met |
 | SLVT share | at most 28% | 2.0% at global route | | runs/24 | met |
-| Static IR drop | at most 3% per rail | 1.24% on VDD and 0.85% on VSS, signed on run 22's plain route (estimated 1.43% and 0.98% on run 16's layout) | not run | runs/22 | met |
-| Detailed route, DRC, LVS | no violation | run 24's route ended with no violation of the router's checker and no antenna violation, in 2 h 17 min for the stage at 46.7 GB (14 threads, jemalloc); the sign-off's routing, drc and lvs checks were clean on run 22's route | not run | runs/24, runs/22 | met by the router, sign-off pending |
-| Whole sign-off run, both modes | SIGNOFF PASS | not ended on run 24; SIGNOFF FAIL on run 22's plain route in 2 h 5 min (21 checks pass; hold, clock slew, electrical and record fail) | not run | runs/22, runs/24 | open |
+| Static IR drop | at most 3% per rail | 1.24% on VDD and 0.85% on VSS, signed on run 22's plain route and passed again on run 24's (estimated 1.43% and 0.98% on run 16's layout) | not run | runs/22, runs/24 | met |
+| Detailed route, DRC, LVS | no violation | run 24's route ended with no violation of the router's checker and no antenna violation, in 2 h 17 min for the stage at 46.7 GB (14 threads, jemalloc); the sign-off's routing, drc and lvs checks pass on it | not run | runs/24 | met |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on run 24's plain route in about 2 h: 24 checks pass (setup, hold, clock slew, routing, DRC, LVS, IR drop among them); gatesim fails on one run, electrical is open on 4 slew pins and 3 port buffers, and slack and clocks fail only on their removed open items | not run | runs/24 | open |
 | Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from run 24's final database and read back by `views-check` (1,215 port bits) | not built, since no ECO layout is routed | `make views`, runs/24 | met for the base |
 | CI | passes, aim of 20 minutes | passes in 31 min on 7 of the 15 cores beside the last iterations of a route, from a clean clone of dcdd179 with an empty HOME | | `.ci/run` | passes, over the aim |
 
@@ -142,8 +142,9 @@ are `doc/integration.rst`, with the pin order in `doc/pin_order.rst`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- The rest of run 24's sign-off run, which had not ended at the last
-  commit. Hold at FF is met by only +0.1 ps.
+- Hold at FF, met by only +0.1 ps on run 24. The slack and clocks checks
+  failed only on their open items, which run 24 no longer needs and which
+  are removed.
 - The gate-level run registers with seed 2, which fails on run 24's final
   netlist and passes on the RTL; likely the extractor's rule of three FIFO
   word credits against the specification's one free word.
