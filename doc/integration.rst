@@ -370,7 +370,10 @@ outline, the pins, the macros, the clock tree and the scan chains. They
 differ in the RX FIFO read. The base forwards an RX frame to the client as soon
 as its first word is stored. The ECO revision holds the read of a frame until
 its last word is stored or 12 words are buffered, so that your MAC never runs
-dry in mid-frame when the container runs near the client rate. In an empty
+dry in mid-frame when the container runs near the client rate. This holds for
+frames of up to 65,531 bytes while the framer sends 32 bytes in every cycle
+except one 16-byte cycle in each row of at least 120 cycles, and your MAC
+takes a beat in every cycle. In an empty
 FIFO, the first word of a frame then reaches the RX FIFO's output 6 cycles
 after the write of the word that releases it. The other ports behave alike in both
 revisions. The specification's section on the functional ECO gives the rule in

@@ -350,7 +350,8 @@ interrupt the ports of the other.
      - Not interrupted. A counter read waits as `Register handshake`_ gives.
      - A request driven in cycle 4, or held from an earlier cycle, is taken
        in cycle 4 and acknowledged in cycle 6. A request first driven in a
-       later cycle c is acknowledged in cycle c + 2.
+       later cycle c is acknowledged in cycle c + 2. A counter read taken in
+       cycle 4 is acknowledged in cycle 11 or 12.
 
 
 Client TX port
@@ -365,8 +366,9 @@ is taken until ``client_tx_tready`` is high.
 two credit counts, the free FIFO words and the free queue entries. It is low
 while either count could reach zero, counting the accepts still in flight, so
 a beat offered while ``client_tx_tready`` is high is always accepted. While
-the block discards an oversize frame, ``client_tx_tready`` stays high up to
-and including the frame's ``tlast``.
+the block discards an oversize frame, ``client_tx_tready`` can be low in the
+cycle after the frame's 512th beat, and is then high up to and including the
+frame's ``tlast``.
 
 Each beat carries 32 bytes except the last beat of a frame. The last beat
 carries as many bytes as the index of its highest set ``tkeep`` bit plus one.
@@ -479,7 +481,9 @@ because idle frames fill it whenever no client frame is ready.
 During a core reset, and after it until the gearbox buffer first holds two
 beats, each request is answered with ``framer_tx_valid`` 2'b00 and no line
 byte is taken. The framer must not request in the first 32 cycles after
-``core_rst_n`` rises. After that, every request is answered in full.
+``core_rst_n`` rises. After that, every request is answered in full. The
+first line byte answered after a core reset is the first byte of a core
+header.
 
 
 Framer RX port
@@ -641,7 +645,9 @@ CONTROL
    TX_ENABLE and RX_ENABLE reach the core as levels through a synchronizer.
    When TX_ENABLE falls, the frame in progress is finished and then only idle
    frames are sent. Frames whose payload header arrives while RX_ENABLE is
-   low are dropped without being counted. A register reset sets both bits,
+   low are dropped without being counted. Delineation, RX_IDLES,
+   RX_CORRECTED, RX_UNCORRECTABLE, RX_SYNC_LOSSES and their interrupt causes
+   do not depend on RX_ENABLE. A register reset sets both bits,
    and the core follows them as soon as the synchronizer passes the change.
 
 PAYLOAD_TYPE
@@ -688,7 +694,10 @@ Requests that meet
        one.
    * - A PAYLOAD_TYPE write while a frame is in progress
      - Each frame uses one value, sampled once for that frame (TX when its
-       header is built, RX at its payload header). A frame sampled before the
+       header is built, RX in the beat that holds the first byte of its
+       payload header). While a payload header is split over two beats, RX
+       keeps the type that it took for the first of them, also for frames
+       whose payload header begins in the second. A frame sampled before the
        new value reaches the core uses the old one. With TX looped back to
        RX, a frame sent with the old type that reaches RX after the change is
        discarded as a type mismatch and counted.

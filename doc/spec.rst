@@ -218,10 +218,13 @@ Special cases:
 * **Oversize frame.** A frame that reaches ``FIFO_WORDS`` words without
   ``tlast`` cannot be stored. The ingress tells the FIFO to return its write
   pointer to the frame's start, gives back the word credits the frame took,
-  keeps ``client_tx_tready`` high, and drops the frame's beats up to and
-  including its ``tlast`` without taking an entry credit. No byte of the
-  frame is sent. The frame counts once in TX_OVERFLOW and sets the TX
-  overflow interrupt cause. Frames before and after it are not affected.
+  and drops the frame's beats up to and including its ``tlast`` without
+  taking an entry credit. ``client_tx_tready`` can be low in the cycle after
+  the frame's 512th beat, and is then high up to and including the frame's
+  ``tlast``. No byte of the frame is sent. The frame counts once in
+  TX_OVERFLOW and sets the TX overflow interrupt cause. It does not count in
+  TX_ERRORED, even when ``tuser`` or an empty ``tkeep`` also marks it
+  errored. Frames before and after it are not affected.
 
 
 Receive path
@@ -310,8 +313,11 @@ Extraction and the keep or drop decision
 
 The extractor descrambles the payload area and checks each delivered frame's
 payload header. The type must equal the payload type, which is sampled once
-for each frame, and the tHEC must be exact, since no correction is applied to
-it. The client bytes of a kept frame are shifted to the start of a new FIFO
+for each frame, in the beat that holds the first byte of its payload header,
+and the tHEC must be exact, since no correction is applied to it. While a
+payload header is split over two beats, the extractor keeps the type that it
+took for the first of them, also for frames whose payload header begins in the
+second. The client bytes of a kept frame are shifted to the start of a new FIFO
 word and written at most one word per cycle, through a short backlog.
 
 The receive path cannot hold off the framer, so the extractor decides at each
@@ -347,9 +353,10 @@ bytes still to write, and one for a frame whose client bytes begin and end in
 it. A new frame is judged in the beat that holds the last byte of its payload
 header. There is room for it when, after this cycle's drain, more slots are
 free than the beat writes for the frames before it and for the frame itself,
-so that one slot stays free, and when the beat writes at most two words. The
-backlog's occupancy follows the cycles in which beats arrive, so the
-testbench works it out from the cycle of each line beat at the framer port.
+so that one slot stays free, and when the beat writes at most two words for
+the frames before it and for the frame itself. The backlog's occupancy
+follows the cycles in which beats arrive, so the testbench works it out from
+the cycle of each line beat at the framer port.
 
 The extractor has one byte shifter for new frames, so the client bytes of at
 most one new frame can begin in a beat. A frame whose payload header ends
@@ -1127,7 +1134,10 @@ Functional ECO
 The base revision forwards an RX frame as soon as its first word is stored.
 The ECO revision holds the RX FIFO read of a frame until its last word is
 stored or 12 words are buffered, so that the client's MAC never runs dry in
-mid-frame when the container runs near the client rate. It changes the RX
+mid-frame when the container runs near the client rate. This holds for frames
+of up to 65,531 bytes while the framer sends 32 bytes in every cycle except
+one 16-byte cycle in each row of at least 120 cycles, and the client takes a
+beat in every cycle. It changes the RX
 read enable beside the RX macros, using the frame queue's own 9-bit count of
 stored frames, so it needs only a few gates where about 80 and a new count
 were allowed for. The hold cannot deadlock, because an incomplete head frame means the
