@@ -78,6 +78,7 @@ route: global_route
 fill: route
 	$(call stage,fill,route,flow/$(DESIGN)/fill.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/fill.tcl,$(BUILD_DIR)/fill.odb)
 
+# Timing ECOs, kept for reference and run only by name or through FINAL_FROM.
 # Timing ECO on the filled route: repairs timed on the fill stage's extraction, made in the global
 # router's incremental mode, with new guides for the nets that they touch (eco_repair). Two routes
 # follow it. timing_eco routes the changed nets in a session of its own with the other nets held
@@ -99,10 +100,10 @@ incremental_eco: eco_repair
 closure_eco: incremental_eco
 	$(call stage,closure_eco,incremental_eco,flow/$(DESIGN)/closure_eco.tcl flow/lib/incremental_route.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/closure_eco.tcl,$(BUILD_DIR)/closure_eco.odb)
 
-# The final database comes from the timing ECO, or from the stage named in FINAL_FROM:
-# incremental_eco takes the incremental route and closure_eco the closure ECO after it, neither
-# yet signed off; fill skips the ECOs, whose own detailed routes need a clean route to be short
-FINAL_FROM ?= timing_eco
+# The final database comes from the filled route, which is the layout that is signed off.
+# FINAL_FROM names another stage to take it from: timing_eco, incremental_eco or closure_eco,
+# none of which is part of the sign-off build or of CI.
+FINAL_FROM ?= fill
 final: $(FINAL_FROM)
 	$(call stage,final,$(FINAL_FROM),flow/$(DESIGN)/final.tcl flow/lib/layout_image.py flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/$(DESIGN)/final.tcl,$(BUILD_DIR)/final.gds)
 
