@@ -37,31 +37,31 @@ reason = "PAYLOAD_TYPE, the widest register, has 16 bits, so the upper half of a
 # Crossings between reg_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_load_toggle", "cfg_rx_enable", "cfg_tx_enable", "cnt_ack_toggle", "cnt_req_toggle", "irq_ack", "irq_flag", "rx_in_sync"]
+from = ["u_reg_block.cfg_load_toggle", "u_reg_block.cfg_rx_enable", "u_reg_block.cfg_tx_enable", "u_stat_counters.cnt_ack_toggle", "u_reg_block.cnt_req_toggle", "u_reg_block.irq_ack", "u_stat_counters.irq_flag", "u_rx_delineator.in_sync"]
 reason = "enables, interrupt flags and acknowledges cross as levels, and the load, request and acknowledge toggles as levels that change once per transfer, each through sync_2ff"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_in_reset", "reg_in_reset"]
+from = ["u_stat_counters.core_in_reset", "u_reg_block.reg_in_reset"]
 modes = ["func"]
 reason = "each domain's reset reaches the other as a registered level through sync_2ff, and forces that side's handshake ends to 0"
 
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_type_word"]
-to = ["payload_type"]
+from = ["u_reg_block.cfg_type_word"]
+to = ["u_stat_counters.payload_type"]
 reason = "the payload type is held on the register side and loaded in the core only when the synchronized load toggle changes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["cnt_index"]
+from = ["u_reg_block.cnt_index"]
 to = ["u_stat_counters.read_index"]
 reason = "the counter index is held while a read is pending and taken when the synchronized request toggle changes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["cnt_snapshot"]
-to = ["reg_rdata"]
+from = ["u_stat_counters.cnt_snapshot"]
+to = ["u_reg_block.reg_rdata"]
 reason = "the snapshot has no reset and is held until the next request, and the register side takes it when the synchronized acknowledge equals its request"
 
 # Asynchronous reset inputs
