@@ -358,8 +358,10 @@ and ``make views-check-selftest`` showed each of its four bad cases failing in
 Each Liberty view holds 600 clock-to-output arcs, 596 setup and 594 hold
 checks, and the shortest and longest clock paths of both clocks, with an area
 of 34,330 um2. The upper 16 bits of ``reg_wdata``, which no register reads,
-and ``scan_en``, which the ``func`` mode holds at 0, have no arc, and the two
-resets have no hold check. The three SPEF files differ only in the date of
+have no arc, and the two resets have no hold check. Run 16's views were
+written while the ``func`` mode still held ``scan_en`` at 0, so they have no
+arc for it. Views written from the current SDC time it like any other
+``core_clk`` input. The three SPEF files differ only in the date of
 their header. The latencies in the clock table above come from these views.
 
 Revisions

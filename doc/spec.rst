@@ -566,9 +566,11 @@ Clocks, resets and modes
      - The register port, the register block and ``irq``
 
 The two clocks are asynchronous to each other. There are two modes. In
-``func``, ``scan_en`` is held at 0 by case analysis. In ``shift``,
-``scan_en`` is 1 and both clocks run at 10 ns (100 MHz). Capture runs at the
-functional clocks, so the ``func`` mode covers it.
+``func`` both clocks run at their rated periods, and in ``shift`` both run at
+10 ns (100 MHz). Capture runs at the functional clocks, so the ``func`` mode
+covers it. Neither mode holds ``scan_en`` by case analysis, so its paths to
+the scan flops and to the test enable of every clock gate are timed in both,
+within 222.2 ps of input delay in ``func`` and 2.5 ns in ``shift``.
 
 Resets
 ------

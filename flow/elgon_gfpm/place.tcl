@@ -38,11 +38,6 @@ foreach tie [list $tie_lo $tie_hi] {
   repair_tie_fanout -separation 2.0 $library/$cell/$port
 }
 
-# Free the scan enable, which the SDC holds at 0, so that repair buffers its net of 26,000
-# pins like any other. Its setup is left to the shift mode, which runs at 100 MHz.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-
 # Repair slew, capacitance and fanout with LVT cells. The fanout and slew limits hold in this
 # session only: they steer the repair, while the SDC keeps the library's limits for sign-off.
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
