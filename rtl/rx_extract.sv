@@ -509,6 +509,18 @@ module rx_extract
     last_client = 6'(last_position) + 6'd4;
   end
 
+  // find the last frame, running into the next beat behind an inside lane frame
+  // It takes the shifter instead when stage 3 drops the lane frame for room.
+  logic       fallback_found;
+  logic       last_open;
+  logic [4:0] last_offset;
+  logic       shift_last;
+  logic       fallback_next;
+
+  assign fallback_found = !t_tail_end & |(last_start & lane_start & lane_earlier);
+  assign last_open = !t_tail_end & |t_start;
+  assign last_offset = last_position + 5'd4;
+
   always_ff @(posedge clk) begin
     if (local_rst) begin
       next_fill <= '0;
@@ -530,6 +542,9 @@ module rx_extract
   logic         s2_two;
   logic         s2_lane_found;
   logic [4:0]   s2_lane_offset;
+  logic         s2_start_open;
+  logic [4:0]   s2_start_offset;
+  logic         s2_fallback;
   logic [4:0]   s2_lane_end;
   logic         s2_lane_inside;
   logic         s2_late_keep;
@@ -559,6 +574,9 @@ module rx_extract
     s2_two <= t_first_end_found & (run_total > 6'd32);
     s2_lane_found <= lane_found;
     s2_lane_offset <= lane_offset;
+    s2_start_open <= (lane_found & !lane_inside) | shift_last;
+    s2_start_offset <= shift_last ? last_offset : lane_offset;
+    s2_fallback <= fallback_next;
     s2_lane_end <= lane_end;
     s2_lane_inside <= lane_inside;
     s2_late_keep <= late_keep;
@@ -571,7 +589,7 @@ module rx_extract
     for (int g = 0; g < 16; g++) begin
       if (t_valid || t_mask[g]) begin
         group_fill[g] <= next_fill;
-        group_shift[g] <= lane_offset;
+        group_shift[g] <= shift_last ? last_offset : lane_offset;
       end
     end
   end
@@ -695,9 +713,28 @@ module rx_extract
   assign room_after_drain = 4'(backlog_room) + 4'(drain);
   assign run_entries = 2'(first_valid) + 2'(second_valid);
 
-  // New frames are judged from registers only. They assume that the running
-  // frame writes both its words with credit, which at most costs a frame when
-  // fewer than three word credits are left or when the running frame is cut.
+  // pick the word flags past the running frame's words
+  // The running frame takes its words from the count ahead of any new frame,
+  // one for each word beyond its reserved first word.
+  logic word_for_one;
+  logic word_for_two;
+
+  always_comb begin
+    if (!run_active) begin
+      word_for_one = word_at_least[1];
+      word_for_two = word_at_least[2];
+    end else if (frame_reserved) begin
+      word_for_one = run_two ? word_at_least[2] : word_at_least[1];
+      word_for_two = run_two ? word_at_least[3] : word_at_least[2];
+    end else begin
+      word_for_one = run_two ? word_at_least[3] : word_at_least[2];
+      word_for_two = run_two ? word_at_least[4] : word_at_least[3];
+    end
+  end
+
+  // New frames are judged from registers only. They count the running frame's
+  // words as written even when it is cut, which costs no frame, because a cut
+  // leaves no free word for a new frame.
   logic       run_two_live;
   logic [2:0] run_room;
 
@@ -711,17 +748,23 @@ module rx_extract
   // that the two decisions do not follow one another.
   logic late_if_lane;
   logic late_if_none;
+  logic fallback_take;
 
   always_comb begin
     lane_keep = s2_valid & s2_lane_found
               & entry_at_least[1]
-              & word_at_least[3]
+              & word_for_one
               & !(s2_lane_inside & run_two_live)
               & lane_room;
-    late_if_none = entry_at_least[1] & word_at_least[3] & base_room;
-    late_if_lane = entry_at_least[2] & word_at_least[4] & lane_room;
+    fallback_take = s2_valid & s2_fallback & entry_at_least[1] & word_for_one & base_room;
+    late_if_none = entry_at_least[1] & word_for_one & base_room;
+    late_if_lane = entry_at_least[2] & word_for_two & lane_room;
     late_take = s2_valid & s2_late_keep & (lane_keep ? late_if_lane : late_if_none);
   end
+
+  // The shifter was given to the last frame only for a lane frame without room
+  assert property (@(posedge clk) disable iff (local_rst)
+    !(s2_valid && s2_fallback) || (s2_lane_inside && !(lane_room && !run_two_live)));
 
   // measure the bytes each port carries
   // The lengths drive a select in every byte lane, so they are registered
@@ -736,7 +779,7 @@ module rx_extract
   logic [5:0]  keep_length;
   logic [5:0]  start_length;
 
-  assign start_length = (s2_valid & s2_lane_found & !s2_lane_inside) ? s2_count - 6'(s2_lane_offset) : 6'd0;
+  assign start_length = (s2_valid & s2_start_open) ? s2_count - 6'(s2_start_offset) : 6'd0;
 
   assign lane_entry = lane_keep & s2_lane_inside;
   assign lane_bytes = 16'(s2_lane_end) - 16'(s2_lane_offset) + 16'd1;
@@ -821,7 +864,7 @@ module rx_extract
   logic run_continues;
 
   assign run_continues = run_active & !s2_first_end_found & !run_cut;
-  assign frame_live_next = s2_valid ? (run_continues | (lane_keep & !s2_lane_inside) | late_take) : frame_live;
+  assign frame_live_next = s2_valid ? (run_continues | (lane_keep & !s2_lane_inside) | fallback_take | late_take) : frame_live;
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
@@ -829,7 +872,7 @@ module rx_extract
       frame_reserved <= 1'b0;
     end else if (s2_valid) begin
       frame_live <= frame_live_next;
-      frame_reserved <= (lane_keep & !s2_lane_inside) | late_take;
+      frame_reserved <= (lane_keep & !s2_lane_inside) | fallback_take | late_take;
     end
   end
 
@@ -868,7 +911,33 @@ module rx_extract
   // count credits
   logic [1:0] frames_taken;
 
-  assign frames_taken = 2'(lane_keep) + 2'(late_take);
+  assign frames_taken = 2'(lane_keep | fallback_take) + 2'(late_take);
+
+  // judge the next beat's lane frame for the shifter
+  // That lane frame gives the shifter to the last frame of its beat when it
+  // ends inside the beat and finds no room. Its room follows from this
+  // cycle's entries and from whether a frame runs into the next beat, which
+  // pick among cases worked out ahead, so the shift stays a registered
+  // select. The select skips the deep search for the last frame, so it is
+  // also high when the last frame is the lane frame itself, at the same
+  // offset, or when no frame of the beat is kept, whose residue is never read.
+  logic [1:0] lane_fits_idle;
+  logic [1:0] lane_fits_run;
+  logic       lane_fits_next;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      lane_fits_idle[e] = room_after_drain > 4'(run_entries) + 4'(e);
+      lane_fits_run[e] = !live_two && room_after_drain > 4'(run_entries) + 4'(e) + 4'd1;
+    end
+    if (t_valid && frame_live_next) begin
+      lane_fits_next = lane_fits_run[lane_entry];
+    end else begin
+      lane_fits_next = lane_fits_idle[lane_entry];
+    end
+    shift_last = last_open & !lane_fits_next;
+    fallback_next = fallback_found & !lane_fits_next;
+  end
 
   // take the returns from the far end of the die into flops first
   logic word_back;
