@@ -46,7 +46,7 @@ pdn: floorplan
 	$(call stage,pdn,floorplan,flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/pdn_grid.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/pdn.tcl,$(BUILD_DIR)/pdn.odb)
 
 place: pdn
-	$(call stage,place,pdn,flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl $(SETUP) $(FLOW_LIB) $(SDC),TIMING_DRIVEN=$(TIMING_DRIVEN) $(OPENROAD) flow/$(DESIGN)/place.tcl,$(BUILD_DIR)/place.odb)
+	$(call stage,place,pdn,flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl flow/lib/clock.tcl $(SETUP) $(FLOW_LIB) $(SDC),TIMING_DRIVEN=$(TIMING_DRIVEN) $(OPENROAD) flow/$(DESIGN)/place.tcl,$(BUILD_DIR)/place.odb)
 
 # Global placement and scan stitching alone, legalized, for CI. Placement for wirelength is
 # enough there, since CI judges no slack.

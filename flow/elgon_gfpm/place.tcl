@@ -4,6 +4,7 @@ source flow/elgon_gfpm/setup.tcl
 source flow/lib/open.tcl
 source flow/lib/pins.tcl
 source flow/lib/report.tcl
+source flow/lib/clock.tcl
 source flow/elgon_gfpm/scan.tcl
 open_stage pdn
 
@@ -28,6 +29,9 @@ if {$timing_driven} {
 # Stitch the chains by location and bring their pins close
 scan_stitch
 global_connect
+
+# Buffer the scan enable as a tree before repair, which times it at the core clock
+scan_enable_tree 16 BUFx4f_ASAP7_75t_L 8 BUFx16f_ASAP7_75t_L
 place_block_pins
 
 # Give each constant input a tie cell of its own. Synthesis leaves one tie-low cell for every

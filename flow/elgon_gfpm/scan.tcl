@@ -113,6 +113,66 @@ proc scan_stitch {} {
   }
 }
 
+# Drive the scan enable through a tree of buffers, each at the centre of the pins that it drives,
+# from one buffer at the top.
+# Repair alone strings the net of 30,000 pins into a chain of about 25 buffers, 670 ps at SS,
+# where the func mode leaves it 577 ps.
+proc scan_enable_tree {leaf_limit leaf_master limit master} {
+  global scan_enable_port
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [[$block findBTerm $scan_enable_port] getNet]
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set level 0
+  set buffer_master $leaf_master
+  set group_limit $leaf_limit
+  while {[llength $sinks] > 1} {
+    set next {}
+    set index 0
+    foreach group [split_sinks $sinks $group_limit] {
+      set name "scan_enable_${level}_$index"
+      set x 0.0
+      set y 0.0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 1] / [llength $group]}]
+        set y [expr {$y + [lindex $sink 2] / [llength $group]}]
+      }
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_out]
+      [$inst findITerm Y] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set input [$inst findITerm A]
+      $input connect $root
+      lappend next [list $input $x $y]
+      incr index
+    }
+    puts "scan: enable tree level $level has [llength $next] $buffer_master buffers"
+    set sinks $next
+    set buffer_master $master
+    set group_limit $limit
+    incr level
+  }
+
+  # Put the top buffer beside the port, to keep the port's own net short
+  set top [[lindex $sinks 0 0] getInst]
+  set pin [[$block findBTerm $scan_enable_port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+  $top setLocation $x $y
+}
+
 # Wire one chain from scan_in to scan_out
 proc scan_connect {index insts} {
   set block [ord::get_db_block]
