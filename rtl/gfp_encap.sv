@@ -27,6 +27,8 @@ module gfp_encap (
   // The ring holds every payload byte in flight plus the bytes the line is working on. Ten
   // blocks keep 32 bytes a cycle with a FIFO read latency of three cycles, the read register
   // here and the packer's write register, and each further cycle of latency needs one more block.
+  // Each frame's payload area takes four bytes more than its client bytes, because the packer
+  // leaves a gap for the payload header that the line packer places.
   localparam int RING_BLOCKS = 10;
   localparam int TAG_SLOTS = 8;
   localparam int RESERVE_LIMIT = (RING_BLOCKS - 1) * BEAT_BYTES;
@@ -63,47 +65,42 @@ module gfp_encap (
   logic [9:0] words_left;
   logic       words_pending;
   logic [5:0] last_count;
-  logic [2:0] last_extra;
-  logic [5:0] last_reserve;
-  logic       last_spill;
+  logic [5:0] last_step;
+  logic [5:0] first_reserve;
+  logic       first_large;
   logic [8:0] in_flight;
+  logic       first_word;
   logic       last_word;
   logic       frame_error;
-  logic       bubble;
   logic [3:0] tags_used;
 
   logic [5:0] tag_count_in;
-  logic [2:0] tag_extra_in;
+  logic [5:0] tag_step_in;
   logic [5:0] reserve_bytes;
-  logic       spill_word;
-  logic       room_if_spill;
+  logic       large_word;
+  logic       room_if_large;
   logic       room_if_word;
   logic       ring_room;
   logic       issue;
   logic       frame_done;
 
-  // size the payload word that each read returns
-  always_comb begin
-    tag_count_in = 6'd32;
-    tag_extra_in = 3'd0;
-    if (last_word) begin
-      tag_count_in = last_count;
-      tag_extra_in = last_extra;
-    end
-  end
+  // size the payload word that each read returns, and the packer's step past it
+  assign tag_count_in = last_word ? last_count : 6'd32;
+  assign tag_step_in = last_word ? last_step : 6'd32;
 
-  assign reserve_bytes = last_word ? last_reserve : 6'd32;
+  // The first word reserves the gap for the payload header as well.
+  assign reserve_bytes = first_word ? first_reserve : tag_count_in;
 
   // Issue a read only while the ring can take all payload in flight, because returned words
-  // cannot be held back. A last word is held to a full word's limit, or four bytes less when
-  // it spills, so that one limit serves every compare. The count is kept net of the line's
+  // cannot be held back. A first word that reserves more than 32 bytes is held to a limit four
+  // bytes lower, so that one limit serves every compare. The count is kept net of the line's
   // share, so each limit is a compare with a constant.
-  assign spill_word = last_word & last_spill;
+  assign large_word = first_word & first_large;
   assign room_if_word = (in_flight <= WORD_LIMIT);
-  assign room_if_spill = (in_flight <= WORD_LIMIT - 9'd4);
-  assign ring_room = frame_error | (spill_word & room_if_spill) | (!spill_word & room_if_word);
+  assign room_if_large = (in_flight <= WORD_LIMIT - 9'd4);
+  assign ring_room = frame_error | (large_word & room_if_large) | (!large_word & room_if_word);
 
-  assign issue = words_pending & !bubble & (tags_used != 4'(TAG_SLOTS)) & ring_room;
+  assign issue = words_pending & (tags_used != 4'(TAG_SLOTS)) & ring_room;
   assign frame_done = !words_pending | (last_word & issue);
   assign q_pop = q_valid & enabled & frame_done & frame_room & !rst;
 
@@ -116,35 +113,35 @@ module gfp_encap (
     if (rst) begin
       words_left <= '0;
       words_pending <= 1'b0;
+      first_word <= 1'b0;
       last_word <= 1'b0;
-      bubble <= 1'b0;
     end else begin
-      // Skip one read slot after a last word that spills, so the extra payload word has a free cycle.
-      bubble <= issue & last_word & !frame_error & (last_extra != '0);
       if (q_pop) begin
         words_left <= 10'((q_bytes + 16'd31) >> 5);
         words_pending <= (q_bytes != '0);
+        first_word <= 1'b1;
         last_word <= (q_bytes <= 16'd32);
       end else if (issue) begin
         words_left <= words_left - 10'd1;
         words_pending <= !last_word;
+        first_word <= 1'b0;
         last_word <= (words_left == 10'd2);
       end
     end
   end
 
-  // A frame's last word carries 1 to 32 bytes, and with the four bytes it inherits from the word
-  // before, up to four of them spill into one extra payload word.
+  // A frame's last word carries 1 to 32 bytes, and the packer then steps four bytes further,
+  // past the gap for the next frame's payload header.
   logic [5:0] pop_last_bytes;
 
   assign pop_last_bytes = {1'b0, q_bytes[4:0] - 5'd1} + 6'd1;
 
   always_ff @(posedge clk) begin
     if (q_pop) begin
-      last_count <= (pop_last_bytes < 6'd29) ? pop_last_bytes + 6'd4 : 6'd32;
-      last_extra <= (pop_last_bytes > 6'd28) ? 3'(pop_last_bytes - 6'd28) : 3'd0;
-      last_reserve <= pop_last_bytes + 6'd4;
-      last_spill <= (pop_last_bytes > 6'd28);
+      last_count <= pop_last_bytes;
+      last_step <= pop_last_bytes + 6'd4;
+      first_reserve <= (q_bytes <= 16'd32) ? pop_last_bytes + 6'd4 : 6'd36;
+      first_large <= (q_bytes > 16'd28);
       frame_error <= q_error;
     end
   end
@@ -180,7 +177,7 @@ module gfp_encap (
   end
 
   // tag each read with its payload share, oldest tag first
-  logic [10:0] tags [TAG_SLOTS];
+  logic [13:0] tags [TAG_SLOTS];
   logic [3:0]  tag_slot;
 
   assign tag_slot = tags_used - {3'd0, read_valid};
@@ -196,62 +193,22 @@ module gfp_encap (
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAG_SLOTS; i++) begin
       if (issue && tag_slot == 4'(i)) begin
-        tags[i] <= {frame_error, last_word, tag_count_in, tag_extra_in};
+        tags[i] <= {frame_error, first_word, tag_count_in, tag_step_in};
       end else if (read_valid && i < TAG_SLOTS - 1) begin
         tags[i] <= tags[i + 1];
       end
     end
   end
 
-  // Each payload word carries the four bytes held back from the previous word ahead of 28 new
-  // bytes. A frame's first word carries the payload header there instead.
+  // Words of errored frames return with their tag and are dropped here.
   logic         tag_discard;
-  logic         tag_last;
+  logic         tag_first;
   logic [5:0]   tag_count;
-  logic [2:0]   tag_extra;
-  logic [15:0]  type_hec;
-  logic [31:0]  payload_header;
-  logic [31:0]  lead_word;
-  logic         next_first;
-  logic         extra_pending;
-  logic [2:0]   extra_bytes;
+  logic [5:0]   tag_step;
   logic         take_word;
-  logic         ends_frame;
 
-  assign {tag_discard, tag_last, tag_count, tag_extra} = tags[0];
-  assign type_hec = crc16(payload_type);
-  assign payload_header = {type_hec[7:0], type_hec[15:8], payload_type[7:0], payload_type[15:8]};
+  assign {tag_discard, tag_first, tag_count, tag_step} = tags[0];
   assign take_word = read_valid & !tag_discard;
-  assign ends_frame = tag_last & (tag_extra == '0);
-
-  // Load the payload header into the held bytes as soon as the next word is known to start a
-  // frame, so that the packer's word needs no select behind the late read valid.
-  always_ff @(posedge clk) begin
-    if (take_word && !ends_frame) begin
-      lead_word <= read_data[255:224];
-    end else if (take_word || extra_pending || next_first) begin
-      lead_word <= payload_header;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_word) begin
-      extra_bytes <= tag_extra;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      next_first <= 1'b1;
-      extra_pending <= 1'b0;
-    end else begin
-      next_first <= (take_word & ends_frame) | extra_pending | (next_first & !take_word);
-      extra_pending <= take_word & (tag_extra != '0);
-    end
-  end
-
-  // A good word never returns in the cycle of an extra word, because a read slot is skipped.
-  assert property (@(posedge clk) disable iff (rst) !(extra_pending && take_word));
 
   // errored frame events
   always_ff @(posedge clk) begin
@@ -273,10 +230,10 @@ module gfp_encap (
     .rst         (rst),
     .scan_en     (scan_en),
     .word_take   (take_word),
-    .word_extra  (extra_pending),
+    .word_first  (tag_first),
     .count_word  (tag_count),
-    .count_extra (extra_bytes),
-    .word_data   ({read_data[223:0], lead_word}),
+    .step_word   (tag_step),
+    .word_data   (read_data),
     .write_count (write_count),
     .ring        (ring)
   );
@@ -287,6 +244,7 @@ module gfp_encap (
     .clk            (clk),
     .rst            (rst),
     .enabled        (enabled),
+    .payload_type   (payload_type),
     .frame_push     (q_pop & !q_error),
     .frame_bytes    (q_bytes[14:0]),
     .frame_room     (frame_room),

@@ -6,6 +6,7 @@ module line_packer #(
   input  logic                       clk,
   input  logic                       rst,
   input  logic                       enabled,
+  input  logic [15:0]                payload_type,
   input  logic                       frame_push,
   input  logic [14:0]                frame_bytes,
   output logic                       frame_room,
@@ -26,7 +27,10 @@ module line_packer #(
 
   import gfpm_pkg::*;
 
-  localparam int FRAME_SLOTS = 8;
+  // A frame holds its slot for at least seven cycles, from its pop to its start. Twelve slots are
+  // more than the ring can fill with frames longer than one beat, so only the ring limits those,
+  // and frames of one word can start in every beat.
+  localparam int FRAME_SLOTS = 12;
   // core header mask in line order, byte 0 in bits 7:0
   localparam logic [31:0] IDLE_WORD = {CORE_HEADER_MASK[7:0], CORE_HEADER_MASK[15:8],
                                        CORE_HEADER_MASK[23:16], CORE_HEADER_MASK[31:24]};
@@ -76,7 +80,6 @@ module line_packer #(
   // queue frames being read, the oldest in its own register
   frame_t                 slots [FRAME_SLOTS];
   logic [FRAME_SLOTS-1:0] slot_write;
-  logic [2:0]             slot_read;
   logic [3:0]             queue_count;
   logic                   start_queue;
   logic                   start_head;
@@ -84,7 +87,6 @@ module line_packer #(
 
   logic [3:0]             count_up;
   logic [3:0]             count_down;
-  logic [2:0]             slot_next;
   logic [FRAME_SLOTS-1:0] slot_after;
   logic [3:0]             count_next;
   logic                   queue_empty;
@@ -92,14 +94,12 @@ module line_packer #(
   assign frame_room = (queue_count < 4'(FRAME_SLOTS - 1));
   assign count_up = queue_count + 4'd1;
   assign count_down = queue_count - 4'd1;
-  assign slot_next = slot_read + 3'd1;
 
   // Keep the write slot and the slot after the head as one-hot selects, so neither needs a
   // decoder, and flag an empty queue for the ready lookahead.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_write <= FRAME_SLOTS'(1);
-      slot_read <= '0;
       slot_after <= FRAME_SLOTS'(2);
       queue_count <= '0;
       queue_empty <= 1'b1;
@@ -107,7 +107,6 @@ module line_packer #(
       if (frame_push) begin
         slot_write <= {slot_write[FRAME_SLOTS-2:0], slot_write[FRAME_SLOTS-1]};
       end
-      slot_read <= ({3{start_queue}} & slot_next) | ({3{!start_queue}} & slot_read);
       if (start_queue) begin
         slot_after <= {slot_after[FRAME_SLOTS-2:0], slot_after[FRAME_SLOTS-1]};
       end
@@ -531,6 +530,59 @@ module line_packer #(
     end
   end
 
+  // Each frame takes the payload type once, in the beat that builds its core header. The
+  // packer leaves a four-byte gap ahead of the frame's client bytes, and the payload header is
+  // placed there in the window before the scrambler, at the frame's position in the starting
+  // beat's window. A later window still holds the last bytes of the gap when the window moved
+  // by fewer bytes than the gap's end, so the end is kept relative to the window and moved
+  // with it. Only the newest frame's gap can reach past a window's start.
+  logic [15:0] type_hec;
+  logic [31:0] type_word;
+  logic [31:0] carry_word;
+  logic [5:0]  gap_end;
+  logic [5:0]  window_shift;
+  logic [5:0]  carry_end;
+  logic [31:0] gap_new_next;
+  logic [6:0]  gap_carry_next;
+
+  assign type_hec = crc16(payload_type);
+
+  always_ff @(posedge clk) begin
+    type_word <= {type_hec[7:0], type_hec[15:8], payload_type[7:0], payload_type[15:8]};
+  end
+
+  assign window_shift = {6{layout.valid}} & {dword_step, 2'b00};
+  assign carry_end = (gap_end > window_shift) ? gap_end - window_shift : 6'd0;
+
+  // A start leaves the end of its gap 4 bytes past its position.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gap_end <= '0;
+    end else if (start_layout) begin
+      gap_end <= {1'b0, position} + 6'd4;
+    end else begin
+      gap_end <= carry_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_layout) begin
+      carry_word <= type_word;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      gap_new_next[i] = start_layout && (6'(i) >= {1'b0, position}) && (6'(i) < {1'b0, position} + 6'd4);
+    end
+    for (int i = 0; i < 7; i++) begin
+      gap_carry_next[i] = (6'(i) < carry_end) && (6'(i) + 6'd4 >= carry_end);
+    end
+  end
+
+  // The gap of an earlier frame never reaches past the first 7 bytes of a window.
+  assert property (@(posedge clk) disable iff (rst) !(emit_layout && carry_end > 6'd7));
+
   // Banks before the window's first dword already hold the next block.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -553,6 +605,21 @@ module line_packer #(
   always_ff @(posedge clk) begin
     layout[$bits(layout_t)-2:0] <= layout_next[$bits(layout_t)-2:0];
     entry <= entry_next;
+  end
+
+  // register the payload header bytes and their selects, aligned to their lanes
+  logic [31:0] gap_keep;
+  logic [31:0] gap_new;
+  logic [6:0]  gap_carry;
+  logic [31:0] new_unit;
+  logic [31:0] carry_unit;
+
+  always_ff @(posedge clk) begin
+    gap_keep <= ~(gap_new_next | {25'd0, gap_carry_next});
+    gap_new <= gap_new_next;
+    gap_carry <= gap_carry_next;
+    new_unit <= align_unit(type_word, position[1:0]);
+    carry_unit <= align_unit(carry_word, gap_end[1:0]);
   end
 
   // Give each window dword its own copy of the rotation, kept apart from the others.
@@ -586,6 +653,19 @@ module line_packer #(
         if (rotate[d][r]) begin
           window_bytes[32*d +: 32] = window_bytes[32*d +: 32] | bank_dword[(r + d) % 8];
         end
+      end
+    end
+  end
+
+  // place the payload headers
+  logic [255:0] window_filled;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      window_filled[8*i +: 8] = ({8{gap_keep[i]}} & window_bytes[8*i +: 8])
+                              | ({8{gap_new[i]}} & new_unit[8 * (i % 4) +: 8]);
+      if (i < 7) begin
+        window_filled[8*i +: 8] = window_filled[8*i +: 8] | ({8{gap_carry[i]}} & carry_unit[8 * (i % 4) +: 8]);
       end
     end
   end
@@ -653,7 +733,7 @@ module line_packer #(
 
   always_ff @(posedge clk) begin
     advance_taken <= layout.advance;
-    window_data <= window_bytes;
+    window_data <= window_filled;
     from_lead <= from_lead_next;
     from_payload <= from_payload_next;
     from_start <= from_start_next;

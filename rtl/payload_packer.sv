@@ -7,9 +7,9 @@ module payload_packer #(
   input  logic                       rst,
   input  logic                       scan_en,
   input  logic                       word_take,
-  input  logic                       word_extra,
+  input  logic                       word_first,
   input  logic [5:0]                 count_word,
-  input  logic [2:0]                 count_extra,
+  input  logic [5:0]                 step_word,
   input  logic [255:0]               word_data,
   output logic [5:0]                 write_count,
   output logic [RING_BLOCKS*256-1:0] ring
@@ -17,32 +17,36 @@ module payload_packer #(
 
   localparam int BLOCK_BITS = $clog2(RING_BLOCKS);
 
-  // Sum the fill with both word sizes ahead of the late valids, which then only select.
+  // Step past the bytes of each word, and after a frame's last word past a four-byte gap for
+  // the next frame's payload header as well, which the line packer places. The gap is counted
+  // in with the first word of its frame. Both sums are formed ahead of the late valid.
   logic [BLOCK_BITS-1:0] block;
   logic [BLOCK_BITS-1:0] next_block;
+  logic [BLOCK_BITS-1:0] second_block;
   logic [4:0]            fill;
   logic [5:0]            end_word;
-  logic [5:0]            end_extra;
+  logic [6:0]            end_step;
   logic [4:0]            fill_next;
-  logic                  block_done;
   logic [5:0]            word_count;
 
   assign end_word = {1'b0, fill} + count_word;
-  assign end_extra = {1'b0, fill} + {3'd0, count_extra};
-  assign fill_next = ({5{word_take}} & end_word[4:0]) | ({5{word_extra}} & end_extra[4:0])
-                   | ({5{!word_take & !word_extra}} & fill);
-  assign block_done = (word_take & end_word[5]) | (word_extra & end_extra[5]);
-  assign word_count = ({6{word_take}} & count_word) | ({6{word_extra}} & {3'd0, count_extra});
+  assign end_step = {2'b0, fill} + {1'b0, step_word};
+  assign fill_next = word_take ? end_step[4:0] : fill;
+  assign word_count = {6{word_take}} & (count_word + {3'd0, word_first, 2'd0});
   assign next_block = (block == BLOCK_BITS'(RING_BLOCKS - 1)) ? '0 : block + 1'b1;
+  assign second_block = (block >= BLOCK_BITS'(RING_BLOCKS - 2)) ? block - BLOCK_BITS'(RING_BLOCKS - 2)
+                                                            : block + BLOCK_BITS'(2);
 
-  // stream write position
+  // stream write position, starting past the first frame's gap
   always_ff @(posedge clk) begin
     if (rst) begin
       block <= '0;
-      fill <= '0;
+      fill <= 5'd4;
     end else begin
       fill <= fill_next;
-      if (block_done) begin
+      if (word_take && end_step[6]) begin
+        block <= second_block;
+      end else if (word_take && end_step[5]) begin
         block <= next_block;
       end
     end
@@ -58,7 +62,7 @@ module payload_packer #(
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
-        copy <= '0;
+        copy <= 5'd4;
       end else begin
         copy <= fill_next;
       end
@@ -88,16 +92,12 @@ module payload_packer #(
     for (int i = 0; i < 32; i++) begin
       logic open_lane;
       logic open_word;
-      logic open_extra;
       logic spill_word;
-      logic spill_extra;
       open_lane = (5'(i) >= lane_fill[i]);
       open_word = (end_word > 6'(i));
-      open_extra = (end_extra > 6'(i));
       spill_word = end_word[5] && (end_word[4:0] > 5'(i));
-      spill_extra = end_extra[5] && (end_extra[4:0] > 5'(i));
-      open_bytes[i] = open_lane && ((word_take && open_word) || (word_extra && open_extra));
-      spill_bytes[i] = !open_lane && ((word_take && spill_word) || (word_extra && spill_extra));
+      open_bytes[i] = open_lane && word_take && open_word;
+      spill_bytes[i] = !open_lane && word_take && spill_word;
     end
   end
 
