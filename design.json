@@ -74,7 +74,10 @@
       "+test=fifo_pauses",
       "+test=registers",
       "+test=resets",
-      "+test=loopback"
+      "+test=loopback",
+      "+test=rx_keep",
+      "+test=tx_type",
+      "+test=tx_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1493,3 +1493,17 @@ reset.
    * - loopback
      - The TX line fed back to RX, checking that each good client frame
        returns unchanged and in order.
+   * - rx_keep
+     - Short frames in which one dropped for backlog room leaves the byte
+       shifter to the next frame of its beat, and frames of 20 to 160 bytes
+       behind a held client ``tready``, checking that a frame is kept with one
+       free FIFO word and cut short when the words run out, RX_OVERFLOW and
+       the counts.
+   * - tx_type
+     - PAYLOAD_TYPE written while frames wait and while TX_ENABLE is low,
+       checking that every frame built after the load carries the new type.
+   * - tx_rate
+     - Back-to-back 64-byte frames, and frames of 1 to 128 bytes from a full
+       queue on a full line, checking one frame every (c + 8) / 32 cycles, or
+       one every FIFO word count where that is slower, and no idle frame
+       while frames wait.

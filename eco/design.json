@@ -75,6 +75,9 @@
       "+test=registers",
       "+test=resets",
       "+test=loopback",
+      "+test=rx_keep",
+      "+test=tx_type",
+      "+test=tx_rate",
       "+test=eco_hold"
     ]
   },

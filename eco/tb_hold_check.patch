@@ -1,8 +1,6 @@
-diff --git a/tb/elgon_gfpm_tb.sv b/tb/elgon_gfpm_tb.sv
-index 2be8c90..fbf3bb5 100644
 --- a/tb/elgon_gfpm_tb.sv
 +++ b/tb/elgon_gfpm_tb.sv
-@@ -702,6 +702,9 @@ module elgon_gfpm_tb;
+@@ -736,6 +736,9 @@
    int           rx_discards_sent;
    logic [15:0]  rx_type;
    logic [15:0]  rx_old_type;
@@ -12,7 +10,7 @@ index 2be8c90..fbf3bb5 100644
  
    byte unsigned rx_expect_data [$];
    int           rx_expect_len [$];
-@@ -722,6 +725,16 @@ module elgon_gfpm_tb;
+@@ -775,6 +778,16 @@
    bit           rx_overflow_may;
    logic [3:0]   irq_enable_written = '0;
  
@@ -29,7 +27,7 @@ index 2be8c90..fbf3bb5 100644
    // Each expected frame has an id; rx_expect_base is the id at the head of the queue
    function automatic void rx_expect_frame(input byte unsigned data [], input int bytes, input bit drop_ok);
      for (int i = 0; i < bytes; i++) begin
-@@ -740,6 +753,9 @@ module elgon_gfpm_tb;
+@@ -880,6 +893,9 @@
      if (id >= rx_expect_base && id < rx_expect_next) begin
        rx_expect_beat[id - rx_expect_base] = (position % 32 == 0) ? -1 : position / 32;
        rx_expect_start[id - rx_expect_base] = position;
@@ -39,7 +37,7 @@ index 2be8c90..fbf3bb5 100644
      end
    endfunction
  
-@@ -907,6 +923,11 @@ module elgon_gfpm_tb;
+@@ -1066,6 +1082,11 @@
          valid = 2'b10;
        end
  
@@ -51,9 +49,9 @@ index 2be8c90..fbf3bb5 100644
        // Send a whole beat in every cycle until the core is surely out of reset. The bytes it ignores
        // are then a whole number of beats, and the bench knows each line byte's place in its beat.
        // The beats held in the delineator's pipeline when the reset ends then always carry headers.
-@@ -925,6 +946,9 @@ module elgon_gfpm_tb;
-         end
-         rx_line_sent += 16;
+@@ -1090,6 +1111,9 @@
+           rx_line_pos >= 32) begin
+         rx_room_beat(rx_line_pos / 32 - 1, cycle);
        end
 +      if (hold_check) begin
 +        hold_line_sent();
@@ -61,7 +59,7 @@ index 2be8c90..fbf3bb5 100644
      end
      if (!core_rst_n) begin
        rx_line_pos = 0;
-@@ -938,9 +962,13 @@ module elgon_gfpm_tb;
+@@ -1103,9 +1127,13 @@
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_HOLD = 2;
@@ -75,7 +73,7 @@ index 2be8c90..fbf3bb5 100644
    byte unsigned rx_got [$];
    bit           rx_pending;
    logic [255:0] rx_pending_data;
-@@ -1099,6 +1127,7 @@ module elgon_gfpm_tb;
+@@ -1280,6 +1308,7 @@
      case (rx_ready_mode)
        READY_ALWAYS: client_rx_tready = 1'b1;
        READY_RANDOM: client_rx_tready = $urandom_range(99, 0) < rx_ready_pct;
@@ -83,7 +81,7 @@ index 2be8c90..fbf3bb5 100644
        default: client_rx_tready = 1'b0;
      endcase
      valid = client_rx_tvalid;
-@@ -1106,6 +1135,7 @@ module elgon_gfpm_tb;
+@@ -1287,6 +1316,7 @@
      if (!core_settled()) begin
        rx_got.delete();
        rx_pending = 1'b0;
@@ -91,7 +89,7 @@ index 2be8c90..fbf3bb5 100644
      end else begin
        if (rx_pending) begin
          if (valid !== 1'b1) begin
-@@ -1115,6 +1145,9 @@ module elgon_gfpm_tb;
+@@ -1296,6 +1326,9 @@
            fail("client RX outputs changed while a beat waited for tready");
          end
        end
@@ -101,7 +99,7 @@ index 2be8c90..fbf3bb5 100644
        if (valid === 1'b1 && client_rx_tready) begin
          rx_beats++;
          if (!client_rx_tlast) begin
-@@ -1147,6 +1180,108 @@ module elgon_gfpm_tb;
+@@ -1328,6 +1361,108 @@
      end
    end
  
@@ -210,8 +208,8 @@ index 2be8c90..fbf3bb5 100644
    // Core reset effects on the bench's expectations
  
    function automatic void core_reset_hook();
-@@ -2441,6 +2576,63 @@ module elgon_gfpm_tb;
-                    tx_good_frames, rx_delivered, rx_shift_drops, tx_errored_frames));
+@@ -3102,6 +3237,63 @@
+     counter_expect(CNT_TX_FRAMES, tx_good_frames, tx_good_frames);
    endtask
  
 +  // eco_hold: container near the client rate, and a client that reads at the same rate
@@ -274,7 +272,7 @@ index 2be8c90..fbf3bb5 100644
    // Main
  
    initial begin : main
-@@ -2489,6 +2681,19 @@ module elgon_gfpm_tb;
+@@ -3151,6 +3343,19 @@
      rx_counts_clear();
      rx_ready_mode = READY_ALWAYS;
      rx_ready_pct = 100;
@@ -294,10 +292,10 @@ index 2be8c90..fbf3bb5 100644
      rx_pending = 1'b0;
      rx_beats = 0;
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2517,6 +2722,7 @@ module elgon_gfpm_tb;
-       "registers": run_registers();
-       "resets": run_resets();
-       "loopback": run_loopback();
+@@ -3182,6 +3387,7 @@
+       "rx_keep": run_rx_keep();
+       "tx_type": run_tx_type();
+       "tx_rate": run_tx_rate();
 +      "eco_hold": run_eco_hold();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

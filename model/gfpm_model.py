@@ -5,6 +5,8 @@ PAYLOAD_TYPE_DEFAULT = 0x0001
 BEAT_BYTES = 32
 BACKLOG_WORDS = 4
 FIFO_WORDS = 512
+EGRESS_WORDS = 4
+RX_QUEUE_DEPTH = 256
 MAX_FRAME_BYTES = FIFO_WORDS * BEAT_BYTES
 
 # Counter indices
@@ -444,9 +446,10 @@ def keep_decision(pli, header_ok, enabled, entry_free, word_free, backlog_room,
                   shifter_free=True):
     """Outcome of the keep or drop rule at a delivered frame's payload header.
 
-    header_ok is True when the tHEC is exact and the type matches. shifter_free
-    is False when an earlier kept frame's client bytes were shifted in the beat
-    where this frame's client bytes begin. The rules apply in this order:
+    header_ok is True when the tHEC is exact and the type matches. word_free is
+    True when at least one FIFO word is free, since a kept frame reserves only
+    its first word. shifter_free is False when an earlier kept frame's client
+    bytes were shifted in the beat where this frame's client bytes begin. The rules apply in this order:
     disabled or no type loaded, then discard, then room, then the shifter.
     """
     if not enabled:
@@ -475,3 +478,32 @@ def rx_accounts_balance(sent, delivered, cut, dropped_whole, discards, counters)
 def rx_words(frame_bytes):
     """FIFO words a kept RX frame takes."""
     return -(-frame_bytes // BEAT_BYTES)
+
+
+def rx_stalled(sizes, fifo_words=FIFO_WORDS, egress_words=EGRESS_WORDS, queue_depth=RX_QUEUE_DEPTH):
+    """Outcome of RX frames sent while the client holds tready low, in order.
+
+    Each frame is (KEEP, words) when stored whole, ("cut", words) when cut short
+    after that many words, or (DROP_OVERFLOW, 0). A frame is kept with a free
+    queue entry and one free FIFO word. The egress takes the first words, and a
+    frame whose last word has left for the egress holds no queue entry. The
+    frames are taken to be far enough apart that the backlog always has room.
+    """
+    outcomes = []
+    stored = 0
+    entries = 0
+    for size in sizes:
+        words = rx_words(size)
+        free = fifo_words + egress_words - stored
+        if entries >= queue_depth or free < 1:
+            outcomes.append((DROP_OVERFLOW, 0))
+            continue
+        if words > free:
+            outcomes.append(("cut", free))
+            words = free
+        else:
+            outcomes.append((KEEP, words))
+        stored += words
+        if stored > egress_words:
+            entries += 1
+    return outcomes

@@ -268,6 +268,59 @@ def test_backlog_takes_two_words_a_beat():
     assert (76, "overflow", "backlog") in result.events
 
 
+def test_dropped_frame_leaves_the_shifter_free():
+    # Beats 21 to 23 each begin with a 4-byte frame that needs no shift. The 4-byte frame in
+    # beat 23 finds two slots free and two words written, so it is dropped for room, and the
+    # 40-byte frame behind it takes the shifter
+    line = gfp.LineBuilder()
+    line.idles(166)
+    sizes = [4, 12, 4, 12, 4, 4, 40]
+    for size in sizes:
+        line.frame(bytes([size]) * size)
+    line.idles(8)
+    result = gfp.receive(bytes(line.line))
+    assert [gfp.client_beat(position) for position, pli, _ in line.headers if pli > 4] == \
+        [None, 21, None, 22, None, 23, 23]
+    assert [len(data) for data, _ in result.frames] == [4, 12, 4, 12, 4, 40]
+    assert result.counters[gfp.CNT_RX_OVERFLOW] == 1
+    assert (740, "overflow", "backlog") in result.events
+
+
+def test_keep_with_one_free_word():
+    # A frame of 64 bytes is kept with one free word and one free entry
+    assert gfp.keep_decision(68, True, True, True, True, True) == gfp.KEEP
+    outcomes = gfp.rx_stalled([64] * 300)
+    assert outcomes[257] == (gfp.KEEP, 2)
+    assert outcomes[258] == (gfp.DROP_OVERFLOW, 0)
+
+
+def stalled_counts(sizes):
+    outcomes = gfp.rx_stalled(sizes)
+    whole = sum(1 for outcome, _ in outcomes if outcome == gfp.KEEP)
+    cut = [words for outcome, words in outcomes if outcome == "cut"]
+    return whole, cut
+
+
+def test_stalled_client_counts():
+    # Two frames fill the egress and 256 frames of two words fill the FIFO and the queue
+    assert stalled_counts([64] * 300) == (258, [])
+    assert stalled_counts([33] * 300) == (258, [])
+    # 103 frames of five words leave one word, so frame 104 is cut short after it
+    assert stalled_counts([160] * 120) == (103, [1])
+    outcomes = gfp.rx_stalled([160] * 120)
+    assert outcomes[103] == ("cut", 1)
+    assert outcomes[104] == (gfp.DROP_OVERFLOW, 0)
+    # 171 frames of three words leave 509 words in the FIFO, and three one-word frames fit
+    assert stalled_counts([96] * 171 + [20] * 6) == (174, [])
+
+
+def test_stalled_client_queue_binds():
+    # One-word frames run out of queue entries before words
+    whole, cut = stalled_counts([20] * 300)
+    assert whole == 4 + 256
+    assert cut == []
+
+
 def test_cases_written_by_generator():
     case = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases",
                         "rx_headers_expect.hex")

@@ -341,6 +341,16 @@ module elgon_gfpm_tb;
   longint      tx_expect_rx_id [$];
   int          tx_max_outstanding;
 
+  // Type of each frame on the line, by frame number since the core reset
+  logic [15:0] tx_line_type [int];
+
+  // Frames and idles on the line while at least tx_watch_waiting frames wait
+  int          tx_watch_waiting;
+  int          tx_watch_frames;
+  int          tx_watch_idles;
+  longint      tx_watch_first;
+  longint      tx_watch_last;
+
   function automatic void tx_checker_reset();
     tx_phase = 0;
     tx_header_bytes = 0;
@@ -361,6 +371,8 @@ module elgon_gfpm_tb;
     tx_expect_rx_id.delete();
     tx_types.delete();
     tx_types.push_back(tx_type_programmed);
+    tx_line_type.delete();
+    tx_watch_waiting = 0;
     for (int i = 0; i < 4; i++) begin
       tx_req_pipe[i] = 2'b00;
     end
@@ -374,6 +386,19 @@ module elgon_gfpm_tb;
       fail($sformatf("TX core header %08h at line byte %0d is not exact", tx_header, tx_header_pos));
       tx_phase = 2;
       return;
+    end
+    if (tx_watch_waiting > 0 && tx_expect_len.size() >= tx_watch_waiting) begin
+      if (pli == 0) begin
+        if (tx_watch_frames > 0) begin
+          tx_watch_idles++;
+        end
+      end else begin
+        if (tx_watch_frames == 0) begin
+          tx_watch_first = tx_header_pos;
+        end
+        tx_watch_last = tx_header_pos;
+        tx_watch_frames++;
+      end
     end
     if (pli == 0) begin
       tx_idle_bytes += 4;
@@ -425,6 +450,7 @@ module elgon_gfpm_tb;
 
   function automatic void tx_type_check();
     int found;
+    tx_line_type[tx_frames_line + 1] = tx_type_found;
     if (tx_thec_found != crc16(tx_type_found)) begin
       fail($sformatf("TX tHEC %04h for type %04h at line byte %0d", tx_thec_found, tx_type_found,
                      tx_header_pos));
@@ -743,6 +769,7 @@ module elgon_gfpm_tb;
   longint       rx_room_shift_beat;
   int           rx_room_drops;
   string        rx_room_note [longint];
+  int           rx_room_outcome [longint];
 
   // An RX overflow that the bench allowed but did not order may have set the interrupt cause
   bit           rx_overflow_may;
@@ -825,6 +852,7 @@ module elgon_gfpm_tb;
           end
         end
       end
+      rx_room_outcome[id] = outcome;
       rx_room_note[id] = $sformatf("judged in line beat %0d at cycle %0d, client bytes from line byte %0d, backlog %0d words held, %0d free after the drain, %0d written in the beat",
                                    beat, at_cycle, start, rx_room_held, free, written);
       if (id >= rx_expect_base && id < rx_expect_next) begin
@@ -840,6 +868,7 @@ module elgon_gfpm_tb;
     rx_room_start.delete();
     rx_room_len.delete();
     rx_room_entries.delete();
+    rx_room_outcome.delete();
     rx_room_held = 0;
     rx_room_cycle = -1;
     rx_room_shift_beat = -1;
@@ -1088,6 +1117,8 @@ module elgon_gfpm_tb;
   int           rx_skipped;
   int           rx_expect_index;
   longint       rx_beats;
+  int           rx_first_skip;
+  int           rx_cut_bytes;
 
   function automatic void rx_drop_expected();
     int bytes;
@@ -1156,6 +1187,9 @@ module elgon_gfpm_tb;
       fail($sformatf("RX frame %0d of %0d bytes was not delivered, although the backlog had room (%s; the last kept frame's client bytes from line byte %0d)",
                      rx_expect_index, rx_expect_len[0], rx_room_note.exists(id) ? rx_room_note[id] : "not judged",
                      rx_kept_start));
+    end
+    if (rx_first_skip < 0) begin
+      rx_first_skip = rx_expect_index;
     end
     rx_drop_expected();
     rx_skipped++;
@@ -1233,6 +1267,7 @@ module elgon_gfpm_tb;
       rx_delivered++;
       if (cut) begin
         rx_cut++;
+        rx_cut_bytes = rx_got.size();
       end
     end
     rx_got.delete();
@@ -1559,6 +1594,8 @@ module elgon_gfpm_tb;
     rx_room_drops = 0;
     rx_allowed_drops = 0;
     rx_expect_index = 0;
+    rx_first_skip = -1;
+    rx_cut_bytes = 0;
   endfunction
 
   // Start a generated RX stream with idles, so that HUNT finds an idle first
@@ -2711,6 +2748,360 @@ module elgon_gfpm_tb;
                    tx_good_frames, rx_delivered, rx_room_drops, rx_shift_drops, tx_errored_frames));
   endtask
 
+  // rx_keep: the byte shifter after a drop for room, and one free FIFO word behind a stalled client
+
+  localparam int RX_FIFO_WORDS = 512;
+  localparam int RX_EGRESS_WORDS = 4;
+  localparam int RX_QUEUE_ENTRIES = 256;
+
+  // Work out the frames kept whole and cut short behind a stalled client. A frame is kept with a
+  // free queue entry and one free FIFO word. The egress takes the first words, and a frame whose
+  // last word has left for the egress holds no entry.
+  function automatic void rx_stalled_expect(input int sizes [$], output int whole, output int cut,
+                                            output int cut_bytes);
+    int stored;
+    int entries;
+    int words;
+    int free;
+    whole = 0;
+    cut = 0;
+    cut_bytes = 0;
+    stored = 0;
+    entries = 0;
+    foreach (sizes[i]) begin
+      words = (sizes[i] + 31) / 32;
+      free = RX_FIFO_WORDS + RX_EGRESS_WORDS - stored;
+      if (entries < RX_QUEUE_ENTRIES && free > 0) begin
+        if (words > free) begin
+          cut++;
+          cut_bytes = 32 * free;
+          words = free;
+        end else begin
+          whole++;
+        end
+        stored += words;
+        if (stored > RX_EGRESS_WORDS) begin
+          entries++;
+        end
+      end
+    end
+  endfunction
+
+  task automatic rx_stalled_case(input int first_bytes, input int first_frames, input int second_bytes,
+                                 input int second_frames);
+    int sizes [$];
+    int whole;
+    int cut;
+    int cut_bytes;
+    int delivered_before;
+    int cut_before;
+    int index_before;
+    int got_whole;
+    int got_cut;
+    string what;
+    logic [31:0] overflow_before;
+    logic [31:0] value;
+    for (int i = 0; i < first_frames; i++) begin
+      sizes.push_back(first_bytes);
+    end
+    for (int i = 0; i < second_frames; i++) begin
+      sizes.push_back(second_bytes);
+    end
+    rx_stalled_expect(sizes, whole, cut, cut_bytes);
+    what = (second_frames > 0) ? $sformatf("%0d frames of %0d bytes and %0d of %0d bytes", first_frames, first_bytes,
+                                           second_frames, second_bytes) :
+                                 $sformatf("%0d frames of %0d bytes", first_frames, first_bytes);
+    note($sformatf("%s with client_rx_tready low, %0d should stay whole and %0d be cut short", what, whole, cut));
+    counter_read(CNT_RX_OVERFLOW, overflow_before);
+    delivered_before = rx_delivered;
+    cut_before = rx_cut;
+    index_before = rx_expect_index + rx_expect_len.size();
+    rx_first_skip = -1;
+    rx_cut_bytes = 0;
+
+    // Hold tready low, send every frame with a beat of idles behind it, then release tready
+    rx_ready_mode = READY_HOLD;
+    rx_drop_ok = 1'b1;
+    rx_put_idles(8);
+    foreach (sizes[i]) begin
+      rx_put_frame(sizes[i], FRAME_GOOD);
+      rx_put_idles(8);
+    end
+    wait_rx_room(0);
+    wait_core(200);
+    rx_ready_mode = READY_ALWAYS;
+    rx_marker(4000);
+
+    got_cut = rx_cut - cut_before;
+    got_whole = rx_delivered - delivered_before - 1 - got_cut;
+    if (got_whole != whole || got_cut != cut) begin
+      fail($sformatf("%s behind a held client_rx_tready: %0d delivered whole and %0d cut short, expected %0d whole and %0d cut short",
+                     what, got_whole, got_cut, whole, cut));
+    end else if (cut > 0 && rx_cut_bytes != cut_bytes) begin
+      fail($sformatf("%s behind a held client_rx_tready: the frame cut short has %0d bytes, expected %0d", what,
+                     rx_cut_bytes, cut_bytes));
+    end
+    if (rx_first_skip >= 0 && rx_first_skip - index_before != whole + cut) begin
+      fail($sformatf("%s behind a held client_rx_tready: frame %0d of them was dropped, expected the first %0d kept",
+                     what, rx_first_skip - index_before + 1, whole + cut));
+    end
+    counter_read(CNT_RX_OVERFLOW, value);
+    if (value - overflow_before != sizes.size() - whole) begin
+      fail($sformatf("%s behind a held client_rx_tready: RX_OVERFLOW rose by %0d, expected %0d", what,
+                     value - overflow_before, sizes.size() - whole));
+    end
+  endtask
+
+  task automatic run_rx_keep();
+    int sizes [7] = '{4, 12, 4, 12, 4, 4, 40};
+    longint first_id;
+    logic [31:0] value;
+    start_run(60.0);
+    rx_type = 16'h0001;
+    set_type(rx_type);
+    wait_core(60);
+    rx_ready_mode = READY_ALWAYS;
+    rx_drop_ok = 1'b0;
+
+    // Run the shifter case first, because its frames are placed by line byte from the core reset.
+    // The frames start at line byte 664, so that beats 21 to 23 each begin with a 4-byte frame.
+    note("short frames after 166 idles, the sixth dropped for room in line beat 23");
+    rx_start(100, 0, 166);
+    first_id = rx_expect_next;
+    foreach (sizes[i]) begin
+      rx_put_frame(sizes[i], FRAME_GOOD);
+    end
+    wait_rx_room(0);
+    wait_core(200);
+
+    // Check that the bench judges the frames as the keep or drop table does
+    if (!rx_room_outcome.exists(first_id + 5) || rx_room_outcome[first_id + 5] != PREDICT_ROOM ||
+        !rx_room_outcome.exists(first_id + 6) || rx_room_outcome[first_id + 6] != PREDICT_KEEP) begin
+      fail("the bench does not judge the 4-byte frame in line beat 23 dropped for room and the 40-byte frame after it kept");
+    end
+    if (rx_delivered != 6) begin
+      fail($sformatf("%0d of the 7 frames delivered, expected 6 (only the 4-byte frame whose client bytes begin at byte 12 of line beat 23 dropped, for room)",
+                     rx_delivered));
+    end
+    counter_read(CNT_RX_OVERFLOW, value);
+    if (value != 1) begin
+      fail($sformatf("RX_OVERFLOW reads %0d, expected 1", value));
+    end
+    rx_flush(2000);
+    check_rx_counts(1);
+
+    // Reset the core alone before the stalled client cases, so that they start from an empty RX
+    // path and cleared counters, and a frame lost above cannot be taken for one of theirs
+    core_reset_pulse(40.0);
+    after_core_reset();
+    wait_core(60);
+    rx_start(100, 0, 8);
+    rx_stalled_case(64, 300, 0, 0);
+    rx_stalled_case(33, 300, 0, 0);
+    rx_stalled_case(160, 120, 0, 0);
+    rx_stalled_case(96, 171, 20, 6);
+    rx_flush(4000);
+    check_rx_counts(1);
+  endtask
+
+  // tx_type: every frame built after a payload type load carries the new type
+
+  // Find the first frame on the line from a frame number on whose type differs from the value
+  function automatic int line_type_mismatch(input int first, input logic [15:0] value, output string seen);
+    for (int frame = first; frame <= tx_frames_line; frame++) begin
+      if (!tx_line_type.exists(frame) || tx_line_type[frame] !== value) begin
+        seen = tx_line_type.exists(frame) ? $sformatf("TX frame %0d carries type %04h, expected %04h", frame,
+                                                      tx_line_type[frame], value) :
+                                            $sformatf("TX frame %0d was not seen on the line", frame);
+        return frame;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic run_tx_type();
+    logic [15:0] type_value;
+    logic [31:0] built;
+    int first;
+    int waited;
+    int bad_trials;
+    int sizes [6];
+    string seen;
+    string example;
+    start_run(60.0);
+    set_type(16'h0001);
+    wait_core(60);
+    tx_run = 1'b1;
+    tx_valid_pct = 100;
+
+    note("type loads while 40 frames wait and the framer asks in 10% of cycles");
+    tx_req_mode = REQ_RANDOM;
+    tx_req_full_pct = 5;
+    tx_req_half_pct = 5;
+    tx_req_illegal_pct = 0;
+    feeding = 1'b1;
+    fork
+      while (feeding) begin
+        if (tx_expect_len.size() + tx_job_bytes.size() + int'(tx_active) < 40) begin
+          tx_job($urandom_range(100, 20), -1, 1'b0);
+        end
+        @(posedge core_clk);
+      end
+    join_none
+    while (tx_expect_len.size() < 40) begin
+      @(posedge core_clk);
+    end
+
+    // Frame n + 1 is built after the snapshot of n, which follows the load
+    type_value = 16'h0001;
+    bad_trials = 0;
+    for (int trial = 0; trial < 15; trial++) begin
+      type_value = type_value + 16'h1357;
+      set_type(type_value);
+      counter_read(CNT_TX_FRAMES, built);
+      first = int'(built) + 1;
+      waited = 0;
+      while (tx_frames_line < first && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (line_type_mismatch(first, type_value, seen) != 0) begin
+        if (bad_trials == 0) begin
+          example = $sformatf("trial %0d: %s, and TX_FRAMES read %0d two reg_clk cycles after the write's acknowledge", trial,
+                              seen, built);
+        end
+        bad_trials++;
+      end
+    end
+    if (bad_trials > 0) begin
+      fail($sformatf("PAYLOAD_TYPE written with frames waiting: a frame built after the load carries an earlier type in %0d of 15 trials, expected none (first in %s)",
+                     bad_trials, example));
+    end
+    feeding = 1'b0;
+    tx_req_mode = REQ_FULL;
+    wait_until_tx_sent(4000);
+
+    note("type loads while TX is disabled with frames waiting");
+    bad_trials = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      sizes[0] = $urandom_range(700, 600);
+      for (int i = 1; i < 6; i++) begin
+        sizes[i] = $urandom_range(200, 150);
+      end
+      foreach (sizes[i]) begin
+        tx_job(sizes[i], -1, 1'b0);
+      end
+
+      // Disable while the long frame is on the line and the short ones behind it are stored
+      wait_core(30 + 2 * trial);
+      reg_wr(ADDR_CONTROL, 32'h2);
+      tx_off_from = tx_requested + 32 * 6 + 32 * 24;
+      tx_off_to = 64'h7fff_ffff_ffff_ffff;
+      wait_core(150);
+      type_value = type_value + 16'h1357;
+      set_type(type_value);
+      wait_core(150);
+      tx_off_to = tx_requested;
+      first = tx_frames_line + 1;
+      reg_wr(ADDR_CONTROL, 32'h3);
+      wait_until_tx_sent(4000);
+      tx_off_from = -1;
+      note($sformatf("trial %0d: %0d frames waited through the pause", trial, tx_frames_line - first + 1));
+      if (tx_frames_line < first) begin
+        fail($sformatf("trial %0d: no frame waited through the pause", trial));
+      end
+      if (line_type_mismatch(first, type_value, seen) != 0) begin
+        if (bad_trials == 0) begin
+          example = $sformatf("trial %0d: %s, and frame %0d was the first sent after the pause", trial, seen, first);
+        end
+        bad_trials++;
+      end
+    end
+    if (bad_trials > 0) begin
+      fail($sformatf("PAYLOAD_TYPE written while TX_ENABLE was low: a frame sent after the pause carries the type from before it in %0d of 8 trials, expected none (first in %s)",
+                     bad_trials, example));
+    end
+    check_tx_build_counts();
+    counter_expect(CNT_TX_FRAMES, tx_frames_line, tx_frames_line);
+  endtask
+
+  // tx_rate: short frames on a full line leave one every (c + 8) / 32 cycles
+
+  localparam int RATE_WAITING = 24;
+
+  // Measure while at least RATE_WAITING frames wait; the line takes 32 bytes in every cycle
+  task automatic rate_window_begin();
+    tx_watch_frames = 0;
+    tx_watch_idles = 0;
+    tx_watch_first = 0;
+    tx_watch_last = 0;
+    tx_watch_waiting = RATE_WAITING;
+  endtask
+
+  // A frame of c bytes takes (c + 8) / 32 line beats and ceil(c / 32) FIFO words, and the FIFO
+  // gives at most one word a cycle. Idle frames may only fill the line where the words bind.
+  task automatic rate_window_end(input int bytes, input int min_frames);
+    real per_frame;
+    real line_beats;
+    real expected;
+    int words;
+    tx_watch_waiting = 0;
+    line_beats = real'(bytes + 8) / 32.0;
+    words = (bytes + 31) / 32;
+    expected = (line_beats > real'(words)) ? line_beats : real'(words);
+    per_frame = (tx_watch_frames > 1) ? real'(tx_watch_last - tx_watch_first) / 32.0 / real'(tx_watch_frames - 1) : 0.0;
+    note($sformatf("%0d-byte frames: %0d frames and %0d idle frames while %0d frames waited, one frame every %0.2f cycles (%0.2f line beats, %0d words)",
+                   bytes, tx_watch_frames, tx_watch_idles, RATE_WAITING, per_frame, line_beats, words));
+    if (tx_watch_frames < min_frames) begin
+      fail($sformatf("%0d-byte frames: only %0d frames left while %0d frames waited, expected at least %0d",
+                     bytes, tx_watch_frames, RATE_WAITING, min_frames));
+    end else if ((line_beats >= real'(words) && tx_watch_idles > 0) || per_frame > expected + 0.01 ||
+                 per_frame < expected - 0.01) begin
+      fail($sformatf("%0d-byte frames on a full line: %0d frames and %0d idle frames while frames waited, one frame every %0.2f cycles; expected one every %0.2f cycles%s",
+                     bytes, tx_watch_frames, tx_watch_idles, per_frame, expected,
+                     (line_beats >= real'(words)) ? " and no idle frame" : ""));
+    end
+  endtask
+
+  task automatic run_tx_rate();
+    int waited;
+    int sizes [7] = '{32, 96, 128, 1, 24, 33, 56};
+    start_run(60.0);
+    set_type(16'h0001);
+    wait_core(60);
+    tx_req_mode = REQ_FULL;
+    tx_valid_pct = 100;
+    tx_run = 1'b1;
+
+    note("500 back-to-back 64-byte frames");
+    rate_window_begin();
+    for (int i = 0; i < 500; i++) begin
+      tx_job(64, -1, 1'b0);
+    end
+    wait_until_tx_sent(5000);
+    rate_window_end(64, 100);
+
+    // Fill the queue with TX disabled, then measure while the client keeps offering
+    foreach (sizes[k]) begin
+      note($sformatf("%0d-byte frames from a full queue", sizes[k]));
+      reg_wr(ADDR_CONTROL, 32'h2);
+      for (int i = 0; i < 120; i++) begin
+        tx_job(sizes[k], -1, 1'b0);
+      end
+      waited = 0;
+      while (client_tx_tready !== 1'b0 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      rate_window_begin();
+      reg_wr(ADDR_CONTROL, 32'h3);
+      wait_until_tx_sent(5000);
+      rate_window_end(sizes[k], 60);
+    end
+    check_tx_build_counts();
+    counter_expect(CNT_TX_FRAMES, tx_good_frames, tx_good_frames);
+  endtask
+
   // Main
 
   initial begin : main
@@ -2788,6 +3179,9 @@ module elgon_gfpm_tb;
       "registers": run_registers();
       "resets": run_resets();
       "loopback": run_loopback();
+      "rx_keep": run_rx_keep();
+      "tx_type": run_tx_type();
+      "tx_rate": run_tx_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("done: %0d TX frames checked on the line, %0d RX frames delivered", tx_frames_checked,
