@@ -856,3 +856,111 @@ of 137,000 cells and far below the 28% limit. The review did not check scan
 chain order or hold in scan shift, the routability of the added cells, the
 SRAM branch's own slews, the reg_clk tree, or the power grid. No figure here
 comes from the project's placements or runs.
+
+Review of the scan enable timing and the RX and TX repairs
+----------------------------------------------------------
+
+The customer's requirements and the plan were read, together with the change
+to the plan: the scan enable timed in both modes and buffered as a tree at
+placement, the RX keep rule of one free FIFO word and the byte shifter's
+hand-off, and the TX payload header written by the line packer. The figures
+come from hand working on the plan's numbers and on the trial placement's
+scan enable path. No RTL, script or constraint was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Capture at the functional clocks needs ``scan_en`` steady only during
+       launch and capture, so a one-cycle budget in ``func`` is
+       self-imposed. The tree takes 540.2 ps of the 888.9 ps cycle over five
+       levels, and a chip with six slices must deliver ``scan_en`` to each
+       within 222.2 ps of its clock, which no pad or test controller can.
+     - High
+     - Hold ``scan_en`` at 0 in ``func`` again and time it in ``shift``, or
+       state the chip's obligation.
+     - Kept, with the obligation stated. The budget is the integration
+       notes' and covers a change of ``scan_en`` between a shift and an
+       at-speed capture. The integration notes now ask for ``scan_en`` from
+       a ``core_clk`` flop beside the north edge.
+   * - M2
+     - The trial's +45.2 ps of setup and +110 ps of hold used ideal clocks.
+       With clocks propagated, 219 to 320 ps of insertion at FF would take
+       hold to -109 to -210 ps.
+     - Medium
+     - Time it again with propagated clocks at SS and FF.
+     - Answered in part. Every port budget counts from the mean clock
+       arrival at the registers, so the insertion delay cancels and only the
+       spread of about 60 ps at most is left against 110 ps. Not yet read
+       after the clock tree.
+   * - M3
+     - ``scan_en`` also reaches the 97 flops of chain 15 on ``reg_clk``,
+       whose nearest edge to ``core_clk`` is 111.1 ps away, and
+       ``scan_in`` has live ``func`` paths with no budget.
+     - Medium
+     - Give ``scan_en`` an input delay on ``reg_clk`` and budgets for
+       ``scan_in``.
+     - Answered. Paths between the two clocks are bounded to 800 ps without
+       latency and have no hold check, so the chain 15 paths meet that bound
+       (+137.4 ps in the trial). ``scan_in[14:0]`` has 222.2 ps in ``func``
+       and ``scan_in[15]`` 1.25 ns, as the budget table gives.
+   * - M4
+     - The tree is built before the clock stage copies the clock gates, so
+       the copies' test enables join one leaf net of 16 pins (32 copies of
+       the RX queue's gate).
+     - Low
+     - Extend the leaf level after the copies, and time ``scan_en`` after
+       the clock tree.
+     - Open. Repair at the clock stage buffers a leaf net over the fanout
+       limit of 16, and the setup repair times ``scan_en`` there, but the
+       tree's leaves after the copies are not yet read.
+   * - M5
+     - Read at its scope, one free word beyond the running frame's words
+       lets two new frames in one beat be kept on one word, one through the
+       shifter and one whose payload header ends at byte 31. The plan does
+       not say when a read's credit comes back.
+     - Medium
+     - Count the entries and first words reserved by frames kept earlier in
+       the beat, and state the credit latency.
+     - Made in part. The plan now counts what earlier frames of the beat
+       take and reserve, as the extractor does. The credit latency is not
+       stated, and the rx_keep run holds ``tready`` low, where it does not
+       matter.
+   * - M6
+     - "No idle frame while frames wait" contradicts one FIFO word a cycle:
+       1-byte frames leave 23 idle bytes a beat, and 65-byte frames take 3
+       cycles against 2.28 on the line.
+     - Medium
+     - Allow idle frames in the bytes the read leaves free.
+     - Made. The Rates section and the tx_rate row say so, and the run
+       allows idle frames where the read is the limit.
+   * - M7
+     - The plan did not describe the two packers, the split payload header,
+       the scrambler's place or what TX_ENABLE low does to frames in the
+       slots.
+     - Medium
+     - Describe them, and test a load between the two beats of a split
+       payload header.
+     - Made in the plan. The split header keeps the type taken at the
+       frame's start, and the gap is filled ahead of the scrambler. No run
+       loads the type between the two beats of a split header.
+   * - M8
+     - While every beat holds a split payload header (24-byte frames from
+       byte 26), RX keeps the held type from beat to beat, so a new type
+       never takes effect and every frame counts in RX_DISCARDS.
+     - Low
+     - Hold the type for one beat only, and add the pattern to a run.
+     - Open. The behaviour stands as the interface specification states it.
+       No run drives this pattern.
+
+The shifter's hand-off to the last frame of a beat matches the rule table,
+since any middle frame is dropped under the room rules anyway, and the ECO
+revision's hold of 12 words covers the shortfall of about 9 words on a
+65,531-byte frame. The review did not read the clock tree, the routed
+timing or the power grid.

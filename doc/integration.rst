@@ -235,7 +235,12 @@ holds 99 (``scan-shift`` in the sign-off run of runs/16).
 
 To shift, hold ``scan_en`` at 1 and both resets at 1, and run both clocks in
 phase at 100 MHz. ``scan_en`` is also the test enable of the clock gates, so
-every scan flop shifts on each rising edge. The scan flop has only an
+every scan flop shifts on each rising edge. ``scan_en`` is timed in both
+modes, so that it may change between a shift and a capture at the functional
+clock. It must arrive within the budgets of the table above, in ``func``
+within 222.2 ps of the block's mean ``core_clk`` arrival, so drive it from a
+``core_clk`` flop beside the block's north edge. Its paths to the 97 flops of
+chain 15 are bounded to 800 ps like the other crossings. The scan flop has only an
 inverted output, so each flop inverts the data that it passes on. A bit put
 on ``scan_in[n]`` appears on ``scan_out[n]`` after as many edges as the chain
 has flops, inverted when that number is odd.

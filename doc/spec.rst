@@ -203,6 +203,19 @@ payload type once for each frame, when it builds that frame's header. The
 gearbox keeps the line stream in 16-byte halves and hands it to the framer on
 request.
 
+Inside the encapsulator, the payload packer writes each frame's client bytes
+into a ring of ten 32-byte blocks, one FIFO word a cycle, and leaves a
+four-byte gap ahead of each frame for its payload header. The line packer
+takes frames from twelve frame slots, at most one start a beat, and builds
+each line beat from the ring. In the beat that starts a frame it writes the
+core header and puts the payload type and its tHEC into the gap, ahead of the
+payload scrambler. When the gap runs past the end of that beat, its last
+bytes go into the next beat with the type taken at the start. A frame holds
+its slot for at least seven cycles from its pop to its start, so twelve slots
+let a frame of one word start in every beat while the ring limits longer
+frames. While TX_ENABLE is low no frame starts, so frames in the slots and
+the ring wait with those in the FIFO and take the type when they start.
+
 Special cases:
 
 * **Disabled.** While TX_ENABLE is low, and after a core reset until the core
@@ -344,6 +357,10 @@ this order.
    * - Otherwise
      - Kept. The queue entry and the frame's first FIFO word are reserved.
 
+Free queue entries and FIFO words are counted after what the frames before
+this one take, the running frame's words written in the beat and the entry
+and first word reserved by a frame kept earlier in the same beat.
+
 The backlog holds four words (``BACKLOG_WORDS``) and passes one word on to the
 FIFO in every cycle in which it holds one. A kept frame's client bytes are
 written as words from its first byte, and each word enters the backlog with
@@ -430,10 +447,12 @@ Rates
 TX delivers at most one FIFO word per cycle to the packer. A 1,500-byte frame
 takes 47 words and 1,508 line bytes, which is 0.997 words per 32-byte beat,
 so with back-to-back 1,500-byte frames and the framer asking for 32 bytes
-every cycle no idle frame is sent in the steady state. Short frames are
-limited by the queue. Back-to-back 64-byte frames arrive one every 2 cycles
-and leave one every 2.25 cycles on a full line, so the queue fills and
-``client_tx_tready`` falls.
+every cycle no idle frame is sent in the steady state. A frame of c client
+bytes leaves one every (c + 8) / 32 cycles on a full line, or one every
+ceil(c/32) cycles where the FIFO read is slower (c mod 32 from 1 to 23), and
+idle frames then fill the line bytes that the read leaves free. Back-to-back
+64-byte frames arrive one every 2 cycles and leave one every 2.25 cycles on a
+full line, so the queue fills and ``client_tx_tready`` falls.
 
 RX writes at most one word per cycle into its FIFO. A frame of c client bytes
 takes ceil(c/32) words and c + 8 line bytes, so the words needed per cycle
@@ -1058,6 +1077,15 @@ location after placement, and no chain ends on a synchronizer stage.
 ``scan_out`` is tied low in the RTL until scan is inserted. A shift
 simulation through all chains is one of the project's scripted checks.
 
+``scan_en`` reaches about 30,000 pins (every scan flop's ``SE`` and the test
+enable of every clock gate) and must settle within one core cycle, since the
+``func`` mode times it like any other ``core_clk`` input. Left to repair, its
+net became a chain of about 25 buffers (670 ps at SS), so it is buffered as a
+tree at placement, before repair: one buffer for each group of up to 16 pins,
+split by halving along the longer side, then one for each group of up to 8
+buffers, level by level, each at the centre of what it drives, up to one
+buffer beside the port. Repair then adds repeaters on the long upper nets.
+
 After the clock tree, each chain on ``core_clk`` keeps its flops but is
 ordered again by clock leaf: the leaves one after another, from the latest,
 each time the nearest leaf that is clocked no more than 5 ps later than the
@@ -1506,4 +1534,4 @@ reset.
      - Back-to-back 64-byte frames, and frames of 1 to 128 bytes from a full
        queue on a full line, checking one frame every (c + 8) / 32 cycles, or
        one every FIFO word count where that is slower, and no idle frame
-       while frames wait.
+       while frames wait where the line is the limit.
