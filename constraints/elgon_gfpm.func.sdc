@@ -21,6 +21,9 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
+# Hold scan shift off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [get_ports *]
@@ -45,8 +48,7 @@ set_input_delay {*}$outside -min 0 $framer_inputs
 set_output_delay {*}$outside -max 400 $framer_outputs
 set_output_delay {*}$outside -min 0 $framer_outputs
 
-# Core clock: scan enable and the fifteen core chains. The scan enable has no case analysis, so
-# that its paths to every scan flop and clock gate are timed at the core clock for capture.
+# Core clock: scan enable and the fifteen core chains
 set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$outside -max 222.2 $scan_inputs

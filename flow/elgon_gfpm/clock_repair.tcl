@@ -133,6 +133,10 @@ puts "clock: the tree meets its limits"
 # Order each chain by clock leaf, now that the leaves are known
 scan_reorder_by_leaf 15 5.0
 
+# Free the scan enable in this session, so that the shift paths get hold repair as well.
+# Its setup is left out, as at placement.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners

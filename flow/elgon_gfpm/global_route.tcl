@@ -39,6 +39,11 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/conge
 estimate_parasitics -global_routing
 report_progress "global route"
 
+# Free the scan enable for hold repair, as at the clock tree stage
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -global_routing
+
 # Repair slew and capacitance on the routed wires, slew to 10% under the limit. Four read data
 # pins of the TX FIFO's column 2 macros reached 346 ps at SS on run 22's routed wires, over 320.
 repair_design -slew_margin 10 -verbose

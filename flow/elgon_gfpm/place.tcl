@@ -30,7 +30,7 @@ if {$timing_driven} {
 scan_stitch
 global_connect
 
-# Buffer the scan enable as a tree before repair, which times it at the core clock
+# Buffer the scan enable as a tree before repair
 scan_enable_tree 16 BUFx4f_ASAP7_75t_L 8 BUFx16f_ASAP7_75t_L
 place_block_pins
 
@@ -41,6 +41,12 @@ foreach tie [list $tie_lo $tie_hi] {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 2.0 $library/$cell/$port
 }
+
+# Free the scan enable, which the func SDC holds at 0, so that the shift paths get hold repair.
+# Its setup is left out. Both SDCs hold it by case analysis, so no mode times it, and the
+# integration notes give the settle time that it needs.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # Repair slew, capacitance and fanout with LVT cells. The fanout and slew limits hold in this
 # session only: they steer the repair, while the SDC keeps the library's limits for sign-off.

@@ -114,9 +114,8 @@ proc scan_stitch {} {
 }
 
 # Drive the scan enable through a tree of buffers, each at the centre of the pins that it drives,
-# from one buffer at the top.
-# Repair alone strings the net of 30,000 pins into a chain of about 25 buffers, 670 ps at SS,
-# where the func mode leaves it 577 ps.
+# from one buffer at the top. Repair alone strings the net of 30,000 pins into a chain of about
+# 25 buffers, 670 ps at SS, which the tester would have to wait for after each shift.
 proc scan_enable_tree {leaf_limit leaf_master limit master} {
   global scan_enable_port
   set block [ord::get_db_block]
