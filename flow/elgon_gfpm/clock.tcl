@@ -28,8 +28,10 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off core_clk"
 
-# Copy each large clock gate, so that no gate's own tree is deeper than that of 256 registers, and
-# each small gate into copies of at most 12 registers beside them. The builder then places every
+# Copy each large clock gate into copies of at most 64 registers, and each small gate into copies
+# of at most 12 registers beside them. Copies of 128 and 256 registers put the leaves of the TX
+# FIFO's read gate and the payload ring's gates 8 to 16 ps over the 400 ps limit at SS, behind
+# subtrees of three to four levels (run 25). The builder then places every
 # copy on its gate tree. Copies added after it hung on the gate tree's four leaves, which they
 # stretched to 268 um and 202 ps of slew (run 22).
 clone_clock_gates $clock_gate_group

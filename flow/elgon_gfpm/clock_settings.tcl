@@ -4,7 +4,7 @@
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_port_buffer BUFx6f_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_gate_group 256
+set clock_gate_group 64
 set clock_small_gate 40
 
 # Delay cell of the leaf balancing, of the tree's own Vt so that both scale alike from SS to FF
