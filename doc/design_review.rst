@@ -885,20 +885,20 @@ scan enable path. No RTL, script or constraint was read.
      - High
      - Hold ``scan_en`` at 0 in ``func`` again and time it in ``shift``, or
        state the chip's obligation.
-     - Kept, with the obligation stated. The budget is the integration
-       notes' and covers a change of ``scan_en`` between a shift and an
-       at-speed capture. The integration notes now ask for ``scan_en`` from
-       a ``core_clk`` flop beside the north edge.
+     - Made. Both modes hold ``scan_en`` by case analysis again, and the
+       integration notes give its insertion delay at SS as the tester's
+       settle time. The cts stage of a trial confirmed the finding: timed in
+       ``func`` it missed by 137.9 ps at the clock gates' test enables.
    * - M2
      - The trial's +45.2 ps of setup and +110 ps of hold used ideal clocks.
        With clocks propagated, 219 to 320 ps of insertion at FF would take
        hold to -109 to -210 ps.
      - Medium
      - Time it again with propagated clocks at SS and FF.
-     - Answered in part. Every port budget counts from the mean clock
-       arrival at the registers, so the insertion delay cancels and only the
-       spread of about 60 ps at most is left against 110 ps. Not yet read
-       after the clock tree.
+     - Answered. Port budgets count from the mean clock arrival, so the
+       insertion delay cancels. After the clock tree the worst hold at a
+       ``SE`` pin read -4.1 ps before the repair of that stage, which the
+       flow's hold repair covers, since it frees ``scan_en`` for hold.
    * - M3
      - ``scan_en`` also reaches the 97 flops of chain 15 on ``reg_clk``,
        whose nearest edge to ``core_clk`` is 111.1 ps away, and
@@ -906,10 +906,11 @@ scan enable path. No RTL, script or constraint was read.
      - Medium
      - Give ``scan_en`` an input delay on ``reg_clk`` and budgets for
        ``scan_in``.
-     - Answered. Paths between the two clocks are bounded to 800 ps without
-       latency and have no hold check, so the chain 15 paths meet that bound
-       (+137.4 ps in the trial). ``scan_in[14:0]`` has 222.2 ps in ``func``
-       and ``scan_in[15]`` 1.25 ns, as the budget table gives.
+     - Made. The finding held after the clock tree: the 800 ps crossing
+       bound counts the input delay from the core clock's mean arrival, and
+       the chain 15 paths missed it by 240.7 ps. In ``shift`` a free
+       ``scan_en`` crosses between the clocks with no bound that the
+       sign-off accepts. Both modes hold it by case analysis again.
    * - M4
      - The tree is built before the clock stage copies the clock gates, so
        the copies' test enables join one leaf net of 16 pins (32 copies of
@@ -917,9 +918,9 @@ scan enable path. No RTL, script or constraint was read.
      - Low
      - Extend the leaf level after the copies, and time ``scan_en`` after
        the clock tree.
-     - Open. Repair at the clock stage buffers a leaf net over the fanout
-       limit of 16, and the setup repair times ``scan_en`` there, but the
-       tree's leaves after the copies are not yet read.
+     - Open. No mode times ``scan_en``, so the copies add only load. Its
+       settle time was read after the copies (570 ps at SS), but the leaf
+       nets' fanout after them is not yet read.
    * - M5
      - Read at its scope, one free word beyond the running frame's words
        lets two new frames in one beat be kept on one word, one through the

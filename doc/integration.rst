@@ -186,10 +186,14 @@ arrival. The Liberty views carry the block's clock latency in their arcs.
      - ``core_clk``
      - 400 ps
      - 2.5 ns
-   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``core_clk``
      - 222.2 ps
      - 2.5 ns
+   * - ``scan_en``
+     - ``core_clk``
+     - held at 0
+     - held at 1, settles in 570 ps (see Scan)
    * - ``core_rst_n``, ``reg_rst_n``
      - ``core_clk``
      - 222.2 ps
@@ -235,12 +239,12 @@ holds 99 (``scan-shift`` in the sign-off run of runs/16).
 
 To shift, hold ``scan_en`` at 1 and both resets at 1, and run both clocks in
 phase at 100 MHz. ``scan_en`` is also the test enable of the clock gates, so
-every scan flop shifts on each rising edge. ``scan_en`` is timed in both
-modes, so that it may change between a shift and a capture at the functional
-clock. It must arrive within the budgets of the table above, in ``func``
-within 222.2 ps of the block's mean ``core_clk`` arrival, so drive it from a
-``core_clk`` flop beside the block's north edge. Its paths to the 97 flops of
-chain 15 are bounded to 800 ps like the other crossings. The scan flop has only an
+every scan flop shifts on each rising edge. No mode times ``scan_en``, so
+after you change it, wait at least 570 ps at SS before the next edge of
+either clock. That is its insertion delay from the pin to the latest clock
+gate's test enable, measured with the clocks propagated on placement
+estimates at the clock tree stage of run 25 (its register chain is reached
+in 336 ps), and it will be measured again on the routed wires. The scan flop has only an
 inverted output, so each flop inverts the data that it passes on. A bit put
 on ``scan_in[n]`` appears on ``scan_out[n]`` after as many edges as the chain
 has flops, inverted when that number is odd.
@@ -363,10 +367,8 @@ and ``make views-check-selftest`` showed each of its four bad cases failing in
 Each Liberty view holds 600 clock-to-output arcs, 596 setup and 594 hold
 checks, and the shortest and longest clock paths of both clocks, with an area
 of 34,330 um2. The upper 16 bits of ``reg_wdata``, which no register reads,
-have no arc, and the two resets have no hold check. Run 16's views were
-written while the ``func`` mode still held ``scan_en`` at 0, so they have no
-arc for it. Views written from the current SDC time it like any other
-``core_clk`` input. The three SPEF files differ only in the date of
+and ``scan_en``, which the ``func`` mode holds at 0, have no arc, and the two
+resets have no hold check. The three SPEF files differ only in the date of
 their header. The latencies in the clock table above come from these views.
 
 Revisions

@@ -585,11 +585,11 @@ Clocks, resets and modes
      - The register port, the register block and ``irq``
 
 The two clocks are asynchronous to each other. There are two modes. In
-``func`` both clocks run at their rated periods, and in ``shift`` both run at
-10 ns (100 MHz). Capture runs at the functional clocks, so the ``func`` mode
-covers it. Neither mode holds ``scan_en`` by case analysis, so its paths to
-the scan flops and to the test enable of every clock gate are timed in both,
-within 222.2 ps of input delay in ``func`` and 2.5 ns in ``shift``.
+``func``, ``scan_en`` is held at 0 by case analysis. In ``shift``,
+``scan_en`` is 1 and both clocks run at 10 ns (100 MHz). Capture runs at the
+functional clocks, so the ``func`` mode covers it. No mode times ``scan_en``
+itself, so the tester must let it settle before the next clock edge after it
+changes (see Scan).
 
 Resets
 ------
@@ -1078,13 +1078,17 @@ location after placement, and no chain ends on a synchronizer stage.
 simulation through all chains is one of the project's scripted checks.
 
 ``scan_en`` reaches about 30,000 pins (every scan flop's ``SE`` and the test
-enable of every clock gate) and must settle within one core cycle, since the
-``func`` mode times it like any other ``core_clk`` input. Left to repair, its
-net became a chain of about 25 buffers (670 ps at SS), so it is buffered as a
-tree at placement, before repair: one buffer for each group of up to 16 pins,
-split by halving along the longer side, then one for each group of up to 8
-buffers, level by level, each at the centre of what it drives, up to one
-buffer beside the port. Repair then adds repeaters on the long upper nets.
+enable of every clock gate). Left to repair, its net became a chain of about
+25 buffers (670 ps at SS), so it is buffered as a tree at placement, before
+repair: one buffer for each group of up to 16 pins, split by halving along
+the longer side, then one for each group of up to 8 buffers, level by level,
+each at the centre of what it drives, up to one buffer beside the port.
+Repair then adds repeaters on the long upper nets. Both modes hold
+``scan_en`` by case analysis, because timed in ``func`` it misses by about
+140 ps at the clock gates' test enables, which are clocked about 110 ps
+ahead of the registers, and timed in ``shift`` it would cross between the
+two clocks with no bound. Its insertion delay at SS is therefore given to
+the tester as a settle time.
 
 After the clock tree, each chain on ``core_clk`` keeps its flops but is
 ordered again by clock leaf: the leaves one after another, from the latest,
