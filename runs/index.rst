@@ -261,3 +261,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - 0 (router's checker)
      - 158,326 at global route
      - not measured
+   * - `25 RX keep rule, TX payload type and rate, scan enable, clock gate copies <25_rx_tx_repairs.rst>`_
+     - 37db1fd, 1f44515
+     - placement of the repaired RTL, and clock stage trials to the cts stage
+     - +37.4 (placed)
+     - 0
+     - not judged (trial B's cts stage repaired it)
+     - not run
+     - not run
+     - 145,909
+     - not read (57.2% of the placeable area)

@@ -12,22 +12,21 @@ interrupt.
 
 ![Routed layout of run 24 on the fixed outline, macro row along the south edge](runs/route24.png)
 
-Neither revision is signed off. The current level (run 24) is built from
-the synthesis that repeats exactly (137,607 cells) on the outline fixed at
-RTL freeze (485.568 x 111.51 um), with a clock tree rebuilt to meet the
-clock-pin slew limit: the small clock gates are copied before the tree
-builder, a slew step mends the slow nets at the tree stage, and a stage of
-its own judges every clock pin again on the global routes. On those routes
-no clock pin is over 60 ps at TT (227 were in run 22), hold is met at FF
-and setup at SS has +20.7 ps. The detailed route, with jemalloc and 14
-threads, ended clean in 2 h 17 min at 46.7 GB, against 4 h 8 min in run 22.
-Its whole sign-off run gave SIGNOFF FAIL with 24 checks passed. It passed setup and hold
-in both modes at every corner (hold +0.1 ps at FF), the clock-pin slew,
-the bench, equivalence, DRC and LVS. It fails on 4 data pins over the slew limit and 3 ports without a
-buffer, which the global route stage now mends for the next rebuild, and
-on one gate-level bench run whose cause is not yet traced. The functional ECO revision exists as RTL and bench patches and
-a layout script, and has not been laid out on this level. Every miss is
-listed in `signoff/pending`. There is no release yet.
+Neither revision is signed off. The RTL was repaired after the last layout
+(run 24): the RX extractor now keeps a frame with one free FIFO word and
+passes its byte shifter on when a frame is dropped for room, and the TX line
+packer writes each frame's payload header when it builds the frame's core
+header, so every frame carries the payload type of that moment and short
+frames leave at the line rate. The scan enable is buffered as a tree at
+placement. It is timed in no mode, which is listed as a miss, and its
+settle time is given to the tester. Three new bench runs (`rx_keep`, `tx_type`,
+`tx_rate`) fail on the RTL before these repairs and pass on it now, and the
+function checks pass. Run 25 took the current RTL through synthesis
+(139,545 cells), placement and clock stage trials, which set the clock
+gates' copies to at most 64 registers. Neither revision of
+the current RTL is routed yet, so the routed figures below are run 24's, on
+the earlier RTL, whose whole sign-off run gave SIGNOFF FAIL with 24 checks
+passed. Every miss is listed in `signoff/pending`. There is no release yet.
 
 ## Targets and results
 
@@ -37,11 +36,11 @@ commit.
 
 | Target | Specification | Base revision | ECO revision | Run, commit | Status |
 |---|---|---|---|---|---|
-| Throughput, both directions | 288 Gb/s | 288.0 Gb/s | not measured | bench workload, 51b3acc | met for the base |
-| Bench on the RTL | every run passes | 8 of 8 runs (12 items) | `make eco-hold` and the run eco_hold pass on the patched RTL | sign-off `bench`, 51b3acc; runs/13, runs/17 | met |
-| Coverage of lines and branches | 90% | 99.9% and 99.8% | not run | sign-off `coverage`, 51b3acc | met for the base |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor argued in `signoff/pending` | not run | sign-off `mutants`, 51b3acc | met for the base |
-| Synthesis | repeats exactly | the same `synth.v` in four folders, 137,607 cells, 18,098.78 um2 | not run on this level | runs/18, runs/21 | met |
+| Throughput, both directions | 288 Gb/s | 288.0 Gb/s | not measured | bench workload, 37db1fd | met for the base |
+| Bench on the RTL | every run passes | 11 of 11 runs (15 items), `rx_keep`, `tx_type` and `tx_rate` among them, each failing on the RTL before its mend | `make eco-hold` and the run eco_hold pass on the patched RTL; the ECO bench with its 12 runs passed by hand on the current RTL | sign-off `bench`, 37db1fd; runs/25 | met |
+| Coverage of lines and branches | 90% | 99.9% and 99.8% | not run | sign-off `coverage`, 37db1fd | met for the base |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; two survivors listed in `signoff/pending` | not run | sign-off `mutants`, 37db1fd | met for the base |
+| Synthesis | repeats exactly | 139,545 cells, 18,389.19 um2 for the current RTL (run 25); the earlier RTL's 137,607 cells repeated in four folders | not run on this level | runs/18, runs/25 | met for the earlier RTL, not yet repeated for the current one |
 | Netlist against the RTL, equivalence | every item passes | `rtl` and `equiv` pass on run 21's clock tree database, gate copies included | not run | runs/21 | met before routing |
 | Outline | die at most 54,200 um2, about 4.5:1 | 485.568 x 111.51 um, 54,146 um2 (4.35:1) | the same die | runs/21, 5467391 | met |
 | Core clock at SS, placed | slack not negative, +25 ps aimed | +33.1 ps, TNS 0 | not laid out | runs/21 | met |
@@ -92,16 +91,13 @@ synthesis, floorplan, power grid, placement (`place`), the clock tree
 (`clock_tree`, then `cts`, which sets the SRAM lead, stops on a miss of the
 tree's limits and orders the chains by clock leaf), the clock-pin check on
 the global routes (`clock_slew`), global and detailed routing
-(`global_route`, `route`), the fillers (`fill`), the timing ECO
-(`eco_repair`, then `timing_eco` or, with `FINAL_FROM=incremental_eco`,
-the router's incremental route), the final database, netlist and GDS (`final`),
-the hand-off views (`views`, read back by `views-check`), the whole sign-off
-run in both modes, and the project's own checks beside it: `check-layout`
-(utilization, SLVT share and the SRAM clock lead), `scan-shift` (a pattern
-through all sixteen chains of the final netlist in Verilator), `x-check` and
-`check-eco-wires`, each with a selftest on its bad cases. With
-`FINAL_FROM=fill` the final database is the plain route's, without the
-timing ECO. Each stage is reused when the content of its inputs is
+(`global_route`, `route`), the fillers (`fill`), the final database, netlist
+and GDS from the filled route (`final`), the hand-off views (`views`, read
+back by `views-check`), the whole sign-off run in both modes, and the
+project's own checks beside it: `check-layout` (utilization, SLVT share and
+the SRAM clock lead), `scan-shift` (a pattern through all sixteen chains of
+the final netlist in Verilator) and `x-check`, each with a selftest on its
+bad cases. Each stage is reused when the content of its inputs is
 unchanged. It takes longer than one session today. In run 24 the stages
 from the tree to the final database took 3 h 14 min for `global_route` and
 `route` together (68 and 137 min, with 14 threads), the detailed route
@@ -110,12 +106,18 @@ alone on the machine. Every routed figure of the flow comes from the
 extracted wires, read back at each corner, and a stage saves its database
 before it extracts, because the extractor drops the router's patches.
 
+The timing ECOs on a routed database are not part of the sign-off build or
+of CI. Their scripts stay in `flow/elgon_gfpm/` and run only by name
+(`make eco_repair`, `timing_eco`, `incremental_eco`, `closure_eco`) or
+through `FINAL_FROM`. The held-wire timing ECO (`timing_eco`, with
+`check-eco-wires`) last ran at 7193d03 (runs/16), the router's incremental
+route (`incremental_eco`) at d7ce14d (runs/23), and the closure ECO at
+7193d03 (runs/16).
+
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `global_place`,
 `lint`, `model-test`, `cases`, `bench-selftest`, `function`, `mutants`,
-`check-floorplan`, `early`, `ir-estimate` (the grid's static drop by
-OpenROAD's solver, run 19), `incremental_eco` (the timing ECO routed by the
-router's incremental mode, which needs a full route's memory, run 20) and
-`closure_eco`. Builds go to `build/`. The functional ECO's RTL and bench
+`check-floorplan`, `early` and `ir-estimate` (the grid's static drop by
+OpenROAD's solver, run 19). Builds go to `build/`. The functional ECO's RTL and bench
 changes are patches in `eco/`: `make eco-rtl`, `eco-hold` (which must fail
 with `ECO_HOLD_RTL=rtl`), `eco-synth`, `eco-plan`, `eco-layout` and
 `eco-signoff` build, check, lay out and sign off the ECO revision, and `make
@@ -142,20 +144,21 @@ are `doc/integration.rst`, with the pin order in `doc/pin_order.rst`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- Hold at FF, met by only +0.1 ps on run 24. The slack and clocks checks
-  failed only on their open items, which run 24 no longer needs and which
-  are removed.
-- The gate-level run registers with seed 2, which fails on run 24's final
-  netlist and passes on the RTL; likely the extractor's rule of three FIFO
-  word credits against the specification's one free word.
-- 4 data pins over 320 ps at SS and 3 inputs without a port buffer. The
-  global route stage now mends both, but no route carries that yet.
-- The timing ECO's route. Its edits on run 22's route (run 23) were not
-  routed: the router's incremental route of the 3,033 changed nets stopped
-  at 1,346 markers after 4 h 11 min.
+- The layout of the current RTL. Every routed and signed figure above is
+  run 24's, on the RTL before the RX and TX repairs, so both revisions must
+  be laid out and signed off again.
+- The scan enable, which no mode times. Its insertion delay at SS, 570 ps
+  on the clock stage trial, is the tester's settle time.
+- The gate-level run registers with seed 2, which failed on run 24's final
+  netlist. Its likely cause, the extractor's three word credits, is mended,
+  but no final netlist of the mended RTL exists yet.
+- The gate tree's upper buffer inputs, up to 239.7 ps at TT on estimates
+  with the gate copies of 64 registers.
+- Run 24's 4 data pins over 320 ps at SS and 3 inputs without a port
+  buffer. The global route stage now mends both, but no route carries that
+  yet.
 - The run time of `make signoff`, which must fall under six hours: the
-  route now takes 2 h 17 min, but the stages from synthesis to the final
-  database (about 5 h in run 24) and the sign-off run (2 h 5 min in run
-  22) still add up to about 7 h.
-- The clock tree's insertion delay (344.9 ps mean against an aim of 300 ps).
-- The functional ECO's layout on this level, its sign-off and its views.
+  stages from synthesis to the final database took about 5 h in run 24 and
+  the sign-off run 2 h 5 min in run 22.
+- The functional ECO's layout on the current level, its sign-off and its
+  views.
