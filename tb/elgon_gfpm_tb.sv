@@ -1884,6 +1884,10 @@ module elgon_gfpm_tb;
     $readmemh({"tests/cases/", name, "_line.hex"}, rx_file_mem);
     $readmemh({"tests/cases/", name, "_frames.hex"}, rx_frames_mem);
     $readmemh({"tests/cases/", name, "_expect.hex"}, rx_case_mem);
+    if ($isunknown(rx_case_mem[0]) || rx_case_mem[0] == 0) begin
+      fail($sformatf("case %s: no line beats read from tests/cases/%s_expect.hex", name, name));
+      return;
+    end
     set_type(rx_case_mem[1][15:0]);
     wait_core(60);
     index = 0;

@@ -37,7 +37,7 @@ commit.
 | Target | Specification | Base revision | ECO revision | Run, commit | Status |
 |---|---|---|---|---|---|
 | Throughput, both directions | 288 Gb/s | 288.0 Gb/s | not measured | bench workload, 37db1fd | met for the base |
-| Bench on the RTL | every run passes | 11 of 11 runs (15 items), `rx_keep`, `tx_type` and `tx_rate` among them, each failing on the RTL before its mend | `make eco-hold` and the run eco_hold pass on the patched RTL; the ECO bench with its 12 runs passed by hand on the current RTL | sign-off `bench`, 37db1fd; runs/25 | met |
+| Bench on the RTL | every run passes | 11 of 11 runs (15 items), `rx_keep`, `tx_type` and `tx_rate` among them, each failing on the RTL before its mend | all 12 runs of the ECO's bench, eco_hold among them, pass on the patched current RTL (`signoff --only lock,design,bench` on the ECO configuration at 1d7f302) | sign-off `bench`, 37db1fd; runs/25 | met |
 | Coverage of lines and branches | 90% | 99.9% and 99.8% | not run | sign-off `coverage`, 37db1fd | met for the base |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; two survivors listed in `signoff/pending` | not run | sign-off `mutants`, 37db1fd | met for the base |
 | Synthesis | repeats exactly | 139,545 cells, 18,389.19 um2 for the current RTL (run 25); the earlier RTL's 137,607 cells repeated in four folders | not run on this level | runs/18, runs/25 | met for the earlier RTL, not yet repeated for the current one |
