@@ -918,9 +918,10 @@ scan enable path. No RTL, script or constraint was read.
      - Low
      - Extend the leaf level after the copies, and time ``scan_en`` after
        the clock tree.
-     - Open. No mode times ``scan_en``, so the copies add only load. Its
-       settle time was read after the copies (570 ps at SS), but the leaf
-       nets' fanout after them is not yet read.
+     - Confirmed, open. No mode times ``scan_en``, so the copies add only
+       load, but the latest test enable is behind such a leaf: a BUFx4f
+       that drives the RX queue gate's copies took 151.1 ps of the 639.4 ps
+       insertion at SS at run 25's cts stage.
    * - M5
      - Read at its scope, one free word beyond the running frame's words
        lets two new frames in one beat be kept on one word, one through the

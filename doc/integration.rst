@@ -193,7 +193,7 @@ arrival. The Liberty views carry the block's clock latency in their arcs.
    * - ``scan_en``
      - ``core_clk``
      - held at 0
-     - held at 1, settles in 570 ps (see Scan)
+     - held at 1, settles in 640 ps (see Scan)
    * - ``core_rst_n``, ``reg_rst_n``
      - ``core_clk``
      - 222.2 ps
@@ -240,11 +240,10 @@ holds 99 (``scan-shift`` in the sign-off run of runs/16).
 To shift, hold ``scan_en`` at 1 and both resets at 1, and run both clocks in
 phase at 100 MHz. ``scan_en`` is also the test enable of the clock gates, so
 every scan flop shifts on each rising edge. No mode times ``scan_en``, so
-after you change it, wait at least 570 ps at SS before the next edge of
+after you change it, wait at least 640 ps at SS before the next edge of
 either clock. That is its insertion delay from the pin to the latest clock
-gate's test enable, measured with the clocks propagated on placement
-estimates at the clock tree stage of run 25 (its register chain is reached
-in 336 ps), and it will be measured again on the routed wires. The scan flop has only an
+gate's test enable, 639.4 ps on placement estimates at the cts stage of run
+25 (446.3 ps at FF). It will be measured again on the routed wires. The scan flop has only an
 inverted output, so each flop inverts the data that it passes on. A bit put
 on ``scan_in[n]`` appears on ``scan_out[n]`` after as many edges as the chain
 has flops, inverted when that number is odd.

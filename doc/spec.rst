@@ -814,9 +814,10 @@ macro area, plus the channel area, plus the standard-cell area divided by
 
 The die stays within the specification's limit of 54,200 um2. The synthesis
 that repeats exactly (run 18) has 18,099 um2 of cells, which is 48.0% of the
-placeable area of this core. The frozen RTL synthesizes to about 137,600
-cells, within the size check's 150,000, against the 50,000 that the
-hand-off estimated, because the design holds about 30,000 flops.
+placeable area of this core. The current RTL, with the RX and TX repairs of
+run 25, synthesizes to 139,545 cells of 18,389 um2, 48.8% of that area,
+within the size check's 150,000 cells, against the 50,000 that the hand-off
+estimated, because the design holds about 30,000 flops.
 
 Macro row
 ---------
@@ -1070,7 +1071,7 @@ Scan
 Every functional flop except the stages of ``sync_2ff`` and ``reset_sync`` is
 a scan flop (``SDFH``). The ``SDFH`` output is inverted, so a chain inverts
 the data at each flop it passes. There are sixteen chains. Chains 0 to 14 are
-on ``core_clk``, with 1,988 or 1,989 flops each at the frozen size, and
+on ``core_clk``, with 2,015 or 2,016 flops each (run 25), and
 chain 15 holds the 97 flops of ``reg_clk``, so no chain mixes clocks. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by
 location after placement, and no chain ends on a synchronizer stage.

@@ -99,10 +99,17 @@ by 6.7 ns, but the early sign-off on that database failed::
     FAIL  constrained  fail crossings/shift: core_clk to reg_clk: no bound on the paths to u_reg_block.address_q[0]/SE ... reg_clk to core_clk: ... and 30440 more
 
 Both SDCs hold ``scan_en`` by case analysis again (fe45544), the flow frees
-it for hold repair only, and the tree stays. Its insertion delay at SS on
-trial B's database is 569.8 ps from the pin to the latest test enable and
-336 ps to the register chain, which the integration notes give as the
-tester's settle time. That database's repair had still timed ``scan_en``.
+it for hold repair only, and the tree stays. Its insertion delay at SS at
+the cts stage of the rebuild below is 639.4 ps from the pin to the latest
+test enable (446.3 ps at FF, 231.3 ps to the nearest ``SE`` pin at SS),
+which the integration notes give as the tester's settle time. A BUFx4f leaf
+that drives the RX queue gate's copies, added after the tree, takes 151.1 ps
+of it::
+
+     65.0  125.0 ^ wire15081/Y (BUFx16f_ASAP7_75t_L)
+     75.5  332.4 ^ scan_enable_3_0/Y (BUFx16f_ASAP7_75t_L)
+    151.1  566.5 ^ scan_enable_0_418/Y (BUFx4f_ASAP7_75t_L)
+     72.9  639.4 ^ u_rx_fifo.u_queue.u_shift_gate.u_icg_clone45/SE (ICGx2_ASAP7_75t_L)
 
 The clock stage
 ---------------
@@ -145,6 +152,35 @@ SS and 80.9 ps at FF, 4,276 hold buffers, 61.4% of the placeable area and
 3.6% SLVT. A third trial enlarged the drivers of the gate tree's slow nets
 to BUFx24, which moved their inputs from 239.7 to 237.8 ps, so it was not
 kept. 1f44515 copies the large gates in groups of at most 64 registers.
+
+Rebuild with the taken settings
+-------------------------------
+
+The level was built again from the floorplan at 1f44515, with 10 threads
+from the clock stage on (4 in placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - ``floorplan``, ``pdn``
+     - 17 s, 109 s
+     - the synthesis above, reused
+   * - ``place``
+     - 585 s
+     - +41.9 ps at SS, TNS 0
+   * - ``clock_tree``
+     - 391 s
+     - 137 gate copies, leaves 346.0 to 379.0 ps after balancing, worst
+       buffer input 239.6 ps at TT
+   * - ``cts``
+     - 494 s
+     - registers 346.6 to 381.9 ps at SS (spread 35.3 ps, mean 357.8 ps),
+       port registers 347.9 to 366.7 ps, FF spread 52.5 ps, SRAM lead
+       119.1 ps at SS and 76.2 ps at FF; setup +13.8 ps at SS, TNS 0, after
+       3,580 hold buffers; 61.2% of the placeable area, 3.3% SLVT
 
 Not run
 -------

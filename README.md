@@ -147,8 +147,8 @@ The list with figures is in `signoff/pending`. The main ones:
 - The layout of the current RTL. Every routed and signed figure above is
   run 24's, on the RTL before the RX and TX repairs, so both revisions must
   be laid out and signed off again.
-- The scan enable, which no mode times. Its insertion delay at SS, 570 ps
-  on the clock stage trial, is the tester's settle time.
+- The scan enable, which no mode times. Its insertion delay at SS, 639.4 ps
+  at run 25's cts stage, is the tester's settle time.
 - The gate-level run registers with seed 2, which failed on run 24's final
   netlist. Its likely cause, the extractor's three word credits, is mended,
   but no final netlist of the mended RTL exists yet.
