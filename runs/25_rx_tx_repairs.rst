@@ -156,6 +156,9 @@ kept. 1f44515 copies the large gates in groups of at most 64 registers.
 Rebuild with the taken settings
 -------------------------------
 
+.. image:: place25.png
+   :alt: Placement of the rebuild, macro row along the south edge
+
 The level was built again from the floorplan at 1f44515, with 10 threads
 from the clock stage on (4 in placement).
 
