@@ -184,6 +184,27 @@ from the clock stage on (4 in placement).
        port registers 347.9 to 366.7 ps, FF spread 52.5 ps, SRAM lead
        119.1 ps at SS and 76.2 ps at FF; setup +13.8 ps at SS, TNS 0, after
        3,580 hold buffers; 61.2% of the placeable area, 3.3% SLVT
+   * - ``clock_slew``
+     - 238 s
+     - 0 of 30,579 clock pins over 54 ps at TT on the global routes, worst
+       46.0 ps (57.9 ps in run 24)
+   * - ``global_route``
+     - stopped after about 60 min
+     - no overflow, 1,534,504 um (1,492,145 um in run 24); five inputs
+       (``client_rx_tready``, ``core_rst_n``, ``framer_rx_valid[1:0]``,
+       ``reg_rst_n``) buffered at their ports; setup +20.4 ps at SS after
+       repair. The hold repair did not converge: after 4,830 iterations and
+       1.2% more area its worst endpoint stayed at
+       ``u_gfp_encap.u_payload_packer.g_slot[6].g_byte[29].ring_byte[7]/SI``
+       (-2.39 ps against the 15 ps margin), and the stage was stopped
+
+Next run
+--------
+
+The global route stage's hold repair needs a bound or a mend for an
+endpoint that it cannot fix, before the detailed route: the scan path into
+``ring_byte[7]`` of the ring's slot 6 kept the worst hold slack through
+thousands of iterations while other endpoints took buffers.
 
 Not run
 -------

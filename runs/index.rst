@@ -263,11 +263,11 @@ standard cells, macros aside. Overflow is that of global routing.
      - not measured
    * - `25 RX keep rule, TX payload type and rate, scan enable, clock gate copies <25_rx_tx_repairs.rst>`_
      - 37db1fd, 1f44515
-     - placement of the repaired RTL, and clock stage trials to the cts stage
-     - +37.4 (placed)
+     - global route of the repaired RTL, stopped in its hold repair; clock stage trials
+     - +41.9 (placed); +13.8 (cts); +20.4 on the global routes after repair
      - 0
-     - not judged (trial B's cts stage repaired it)
+     - hold repair on the global routes not converged (worst -2.39 ps against its 15 ps margin)
+     - 0
      - not run
-     - not run
-     - 145,909
+     - 145,909 placed
      - not read (57.2% of the placeable area)

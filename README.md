@@ -22,8 +22,9 @@ placement. It is timed in no mode, which is listed as a miss, and its
 settle time is given to the tester. Three new bench runs (`rx_keep`, `tx_type`,
 `tx_rate`) fail on the RTL before these repairs and pass on it now, and the
 function checks pass. Run 25 took the current RTL through synthesis
-(139,545 cells), placement and clock stage trials, which set the clock
-gates' copies to at most 64 registers. Neither revision of
+(139,545 cells), placement, the clock stage, whose gate copies are now of at
+most 64 registers, and global routing (no overflow, setup +20.4 ps at SS),
+where its hold repair did not converge and was stopped. Neither revision of
 the current RTL is routed yet, so the routed figures below are run 24's, on
 the earlier RTL, whose whole sign-off run gave SIGNOFF FAIL with 24 checks
 passed. Every miss is listed in `signoff/pending`. There is no release yet.
