@@ -189,22 +189,23 @@ from the clock stage on (4 in placement).
      - 0 of 30,579 clock pins over 54 ps at TT on the global routes, worst
        46.0 ps (57.9 ps in run 24)
    * - ``global_route``
-     - stopped after about 60 min
+     - stopped at the session's end, after 77 min
      - no overflow, 1,534,504 um (1,492,145 um in run 24); five inputs
        (``client_rx_tready``, ``core_rst_n``, ``framer_rx_valid[1:0]``,
        ``reg_rst_n``) buffered at their ports; setup +20.4 ps at SS after
-       repair. The hold repair did not converge: after 4,830 iterations and
-       1.2% more area its worst endpoint stayed at
-       ``u_gfp_encap.u_payload_packer.g_slot[6].g_byte[29].ring_byte[7]/SI``
-       (-2.39 ps against the 15 ps margin), and the stage was stopped
+       repair. The hold repair of 4,887 endpoints had reached its 4,900th
+       iteration, with the worst hold slack at +3.9 ps, when the session
+       ended. This record first read the log's long run of the same worst
+       endpoint (``...g_slot[6].g_byte[29].ring_byte[7]/SI`` at -2.39 ps)
+       as a repair that did not converge; run 26 ran the stage again from
+       this database, and its repair mended that endpoint at about the
+       4,890th iteration and ended after 5,150 iterations in two passes
 
 Next run
 --------
 
-The global route stage's hold repair needs a bound or a mend for an
-endpoint that it cannot fix, before the detailed route: the scan path into
-``ring_byte[7]`` of the ring's slot 6 kept the worst hold slack through
-thousands of iterations while other endpoints took buffers.
+Run 26 takes this database through the global route stage again, and
+through the detailed route, fill, final and the whole sign-off run.
 
 Not run
 -------

@@ -263,10 +263,10 @@ standard cells, macros aside. Overflow is that of global routing.
      - not measured
    * - `25 RX keep rule, TX payload type and rate, scan enable, clock gate copies <25_rx_tx_repairs.rst>`_
      - 37db1fd, 1f44515
-     - global route of the repaired RTL, stopped in its hold repair; clock stage trials
+     - global route of the repaired RTL, stopped at the session's end in its hold repair; clock stage trials
      - +41.9 (placed); +13.8 (cts); +20.4 on the global routes after repair
      - 0
-     - hold repair on the global routes not converged (worst -2.39 ps against its 15 ps margin)
+     - not read: the global route stage's hold repair was stopped near its end (see run 26)
      - 0
      - not run
      - 145,909 placed
