@@ -930,9 +930,11 @@ scan enable path. No RTL, script or constraint was read.
      - Medium
      - Count the entries and first words reserved by frames kept earlier in
        the beat, and state the credit latency.
-     - Made in part. The plan now counts what earlier frames of the beat
-       take and reserve, as the extractor does. The credit latency is not
-       stated, and the rx_keep run holds ``tready`` low, where it does not
+     - Made. The plan counts what earlier frames of the beat take and
+       reserve, as the extractor does, and the specification states the
+       credit latency, read from the RTL: a word or entry that the FIFO
+       frees counts from the fourth core clock cycle after the read. The
+       rx_keep run holds ``tready`` low, where the latency does not
        matter.
    * - M6
      - "No idle frame while frames wait" contradicts one FIFO word a cycle:

@@ -360,6 +360,11 @@ this order.
 Free queue entries and FIFO words are counted after what the frames before
 this one take, the running frame's words written in the beat and the entry
 and first word reserved by a frame kept earlier in the same beat.
+A word that the RX FIFO reads, and the queue entry that it frees with a
+frame's last word, count as free for frames judged from the fourth core
+clock cycle after the read on. The return passes the two pipeline registers
+of the FIFO's long buses (``BUS_STAGES``), a register at the extractor and
+the register of the count's flags.
 
 The backlog holds four words (``BACKLOG_WORDS``) and passes one word on to the
 FIFO in every cycle in which it holds one. A kept frame's client bytes are
