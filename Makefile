@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn place global_place clock_tree cts clock_slew global_route route fill eco_repair timing_eco incremental_eco closure_eco final views pin-order-doc views-check views-check-selftest check-floorplan check-floorplan-selftest check-layout check-layout-selftest check-eco-wires check-eco-wires-selftest ir-estimate early signoff clean
+.PHONY: all synth floorplan pdn place global_place clock_tree cts clock_slew global_route route fill vt_eco eco_repair timing_eco incremental_eco closure_eco final views pin-order-doc views-check views-check-selftest check-floorplan check-floorplan-selftest check-layout check-layout-selftest check-eco-wires check-eco-wires-selftest ir-estimate early signoff clean
 
 all: place
 
@@ -78,6 +78,11 @@ route: global_route
 fill: route
 	$(call stage,fill,route,flow/$(DESIGN)/fill.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/fill.tcl,$(BUILD_DIR)/fill.odb)
 
+# Vt ECO on the filled route: the data cells of the last setup misses and the drivers of the last
+# slew misses take their SLVT twins, which keep every pin and wire, so nothing is routed again
+vt_eco: fill
+	$(call stage,vt_eco,fill,flow/$(DESIGN)/vt_eco.tcl flow/lib/incremental_route.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/vt_eco.tcl,$(BUILD_DIR)/vt_eco.odb)
+
 # Timing ECOs, kept for reference and run only by name or through FINAL_FROM.
 # Timing ECO on the filled route: repairs timed on the fill stage's extraction, made in the global
 # router's incremental mode, with new guides for the nets that they touch (eco_repair). Two routes
@@ -100,10 +105,10 @@ incremental_eco: eco_repair
 closure_eco: incremental_eco
 	$(call stage,closure_eco,incremental_eco,flow/$(DESIGN)/closure_eco.tcl flow/lib/incremental_route.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/closure_eco.tcl,$(BUILD_DIR)/closure_eco.odb)
 
-# The final database comes from the filled route, which is the layout that is signed off.
-# FINAL_FROM names another stage to take it from: timing_eco, incremental_eco or closure_eco,
-# none of which is part of the sign-off build or of CI.
-FINAL_FROM ?= fill
+# The final database comes from the Vt ECO on the filled route, which is the layout that is signed
+# off. FINAL_FROM names another stage to take it from: fill, timing_eco, incremental_eco or
+# closure_eco, none of which is part of the sign-off build or of CI.
+FINAL_FROM ?= vt_eco
 final: $(FINAL_FROM)
 	$(call stage,final,$(FINAL_FROM),flow/$(DESIGN)/final.tcl flow/lib/layout_image.py flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/$(DESIGN)/final.tcl,$(BUILD_DIR)/final.gds)
 

@@ -6,12 +6,12 @@ source flow/lib/report.tcl
 source flow/lib/parasitics.tcl
 set thread_count 8
 set ::clock_tree_built 1
-# Start from the filled route, or from another stage named in FINAL_FROM (timing_eco,
-# incremental_eco, closure_eco). The SDC follows the stage's extracted wires where it has them: its port
+# Start from the Vt ECO on the filled route, or from another stage named in FINAL_FROM (fill,
+# timing_eco, incremental_eco, closure_eco). The SDC follows the stage's extracted wires where it has them: its port
 # budgets count from a pin at the mean clock arrival that it picks as it is read, and read before
 # the wires it picked one that they put 160 ps late (flow/elgon_gfpm/closure_eco.tcl). Reading
 # the SDC a second time stops OpenSTA (signal 11), so the order is set here.
-set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "fill"}]
+set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "vt_eco"}]
 set_thread_count $thread_count
 load_libraries
 read_db $build_dir/$from.odb

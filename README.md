@@ -24,9 +24,9 @@ settle time is given to the tester. Three new bench runs (`rx_keep`, `tx_type`,
 function checks pass. Run 25 took the current RTL through synthesis
 (139,545 cells), placement, the clock stage, whose gate copies are now of at
 most 64 registers, and global routing (no overflow, setup +20.4 ps at SS),
-where its hold repair did not converge and was stopped. Neither revision of
-the current RTL is routed yet, so the routed figures below are run 24's, on
-the earlier RTL, whose whole sign-off run gave SIGNOFF FAIL with 24 checks
+and run 26 routed it clean and mended its one setup miss by a Vt ECO stage
+(runs/26_route.rst); no whole sign-off run of that layout has run yet, so the
+signed figures below are run 24's, on the earlier RTL, whose whole sign-off run gave SIGNOFF FAIL with 24 checks
 passed. Every miss is listed in `signoff/pending`. There is no release yet.
 
 ## Targets and results
