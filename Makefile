@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn place global_place clock_tree cts clock_slew global_route route fill vt_eco eco_repair timing_eco incremental_eco closure_eco final views pin-order-doc views-check views-check-selftest check-floorplan check-floorplan-selftest check-layout check-layout-selftest check-eco-wires check-eco-wires-selftest ir-estimate early signoff clean
+.PHONY: all synth floorplan pdn place global_place clock_tree cts clock_slew global_route route fill vt_eco slew_eco eco_repair timing_eco incremental_eco closure_eco final views pin-order-doc views-check views-check-selftest check-floorplan check-floorplan-selftest check-layout check-layout-selftest check-eco-wires check-eco-wires-selftest ir-estimate early signoff clean
 
 all: place
 
@@ -83,6 +83,13 @@ fill: route
 vt_eco: fill
 	$(call stage,vt_eco,fill,flow/$(DESIGN)/vt_eco.tcl flow/lib/incremental_route.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/vt_eco.tcl,$(BUILD_DIR)/vt_eco.odb)
 
+# Slew ECO on the Vt ECO's database, run only by name or through FINAL_FROM: a buffer on each long
+# data net whose pins the extracted wires put over the slew aim at SS, the changed nets routed by
+# the router's incremental mode beside the wires that stay. The route covers the whole die in its
+# first iterations and needs more than a full route's memory (runs/27): run nothing beside it.
+slew_eco: vt_eco
+	$(call stage,slew_eco,vt_eco,flow/$(DESIGN)/slew_eco.tcl flow/lib/incremental_route.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),ECO_ROUTE_THREADS=$(ROUTE_THREADS) $(DETAILED_ROUTE) flow/$(DESIGN)/slew_eco.tcl,$(BUILD_DIR)/slew_eco.odb)
+
 # Timing ECOs, kept for reference and run only by name or through FINAL_FROM.
 # Timing ECO on the filled route: repairs timed on the fill stage's extraction, made in the global
 # router's incremental mode, with new guides for the nets that they touch (eco_repair). Two routes
@@ -106,8 +113,8 @@ closure_eco: incremental_eco
 	$(call stage,closure_eco,incremental_eco,flow/$(DESIGN)/closure_eco.tcl flow/lib/incremental_route.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/closure_eco.tcl,$(BUILD_DIR)/closure_eco.odb)
 
 # The final database comes from the Vt ECO on the filled route, which is the layout that is signed
-# off. FINAL_FROM names another stage to take it from: fill, timing_eco, incremental_eco or
-# closure_eco, none of which is part of the sign-off build or of CI.
+# off. FINAL_FROM names another stage to take it from: slew_eco, fill, timing_eco, incremental_eco
+# or closure_eco, none of which is part of the sign-off build or of CI.
 FINAL_FROM ?= vt_eco
 final: $(FINAL_FROM)
 	$(call stage,final,$(FINAL_FROM),flow/$(DESIGN)/final.tcl flow/lib/layout_image.py flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/$(DESIGN)/final.tcl,$(BUILD_DIR)/final.gds)
@@ -227,10 +234,11 @@ ir-estimate:
 early: $(PLACED_STAGE)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/$(PLACED_STAGE).odb
 
-# Whole sign-off of the final layout in both modes, with the project's own checks and the
-# views and their check beside it. Every part runs even when another fails, so that one run shows every miss.
-# The project's checks run side by side, each with its own output folder, and the sign-off
-# run does not read the views.
+# Whole sign-off of the final layout in both modes, then the views and their check, then the
+# project's own checks. Every part runs even when another fails, so that one run shows every miss.
+# The parts run one after another: run 26's sign-off run beside the views and the checks ran the
+# machine out of memory (its sign-off process alone held 18.8 GB). The project's checks run side
+# by side, each with its own output folder, and the sign-off run does not read the views.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
@@ -239,12 +247,15 @@ PROJECT_CHECKS := check-layout check-layout-selftest scan-shift scan-shift-selft
   $(if $(filter timing_eco,$(FINAL_FROM)),check-eco-wires check-eco-wires-selftest)
 PROJECT_CHECK_JOBS ?= 3
 signoff: final
-	@status=0; \
-	{ $(MAKE) --no-print-directory views && $(MAKE) --no-print-directory views-check views-check-selftest; } > $(LOG_DIR)/views.log 2>&1 & views=$$!; \
-	$(MAKE) --no-print-directory -k -j $(PROJECT_CHECK_JOBS) $(PROJECT_CHECKS) > $(LOG_DIR)/project_checks.log 2>&1 & checks=$$!; \
+	@status=0; start=$$(date +%s); \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	wait $$views || { tail -20 $(LOG_DIR)/views.log; echo "signoff: views failed"; status=1; }; \
-	wait $$checks || { grep -E "^(PASS|FAIL)|failed|passed, but" $(LOG_DIR)/project_checks.log; echo "signoff: a project check failed"; status=1; }; \
+	echo "signoff: sign-off run done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory views && $(MAKE) --no-print-directory views-check views-check-selftest; } > $(LOG_DIR)/views.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views.log; echo "signoff: views failed"; status=1; }; \
+	echo "signoff: views done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(PROJECT_CHECK_JOBS) $(PROJECT_CHECKS) > $(LOG_DIR)/project_checks.log 2>&1 \
+	  || { grep -E "^(PASS|FAIL)|failed|passed, but" $(LOG_DIR)/project_checks.log; echo "signoff: a project check failed"; status=1; }; \
+	echo "signoff: project checks done in $$(( $$(date +%s) - start )) s"; \
 	grep -E "^(PASS|FAIL) |selftest: every|chains|x-check" $(LOG_DIR)/project_checks.log; \
 	exit $$status
 

@@ -271,3 +271,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - not run
      - 145,909 placed
      - not read (57.2% of the placeable area)
+   * - `26 route of the repaired RTL, Vt ECO <26_route.rst>`_
+     - 1f44515, 25b029b
+     - global route with hold repair (5,150 iterations), detailed route (clean, 2 h 1 min, 47.6 GB), fill and final; sign-off --only timing and --only gatesim on the final from the fill; a Vt ECO stage (24 SLVT swaps)
+     - +23.1 on the global routes; -5.1 routed (sign-off, 1 endpoint); +3.3 after the Vt ECO (flow)
+     - -0.005 routed (sign-off); 0.0 after the Vt ECO (flow)
+     - +9.4 (FF, global route, 5,962 more instances); +3.9 (FF, routed, sign-off); +4.4 (FF, flow, after the Vt ECO)
+     - 0
+     - 0 (router's checker)
+     - 165,051 at global route
+     - not read
