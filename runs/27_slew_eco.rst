@@ -31,6 +31,16 @@ extraction read the nets:
 The two paths read in full, through ``net5438`` and ``_001775_``, have
 210.7 and 184.7 ps of setup slack at SS.
 
+The global route stage repairs slew to 288 ps at SS (10% under the limit)
+on the global routes' estimates. A session on ``global_route.odb`` with
+those estimates (the drivers before the Vt ECO) read the same pins at
+224.6 ps (``read_data[15]/D`` of RX column 3) and 238.4 to 285.7 ps (eight
+others), all under that aim. For the eight of them that run 26's sign-off
+listed on the final from the fill, its reading lay 57 to 115 ps above these
+estimates, the most on ``net5438`` (339.1 ps). A larger margin at that
+stage would buffer many nets that need none and still miss that one, so the
+repair belongs after the route, on the extracted wires.
+
 Slew ECO stage
 --------------
 
@@ -44,20 +54,70 @@ moved, 28 nets to route. The legalizer put the buffers of the nets that
 cross the macro row 14 to 21 um from their aims, on the first row above the
 macros (y = 45.4 um), since no row lies under the macros.
 
-``make slew_eco`` then ran alone with 14 threads (``ECO_ROUTE_THREADS``)
-and jemalloc. Pin access took 3 min 58 s (10.4 GB). In the first iteration
-the router reported ``DRT-1231`` (``Pin
-u_rx_extract.u_payload_compactor.held_data[47]/SE does not have access
-point``) on a net that the ECO did not touch, as run 23's incremental route
-did on an ``SI`` pin, and its memory rose to 30.5 GB at 10% and 44.9 GB at
-20% of the iteration (3 min 5 s in). The machine's memory guard then killed
-it at 49.0 GB, 11 min 33 s after the stage started, so the stage has no
-routed database. Run 26's full route, with no wires in place, peaked at
-47.6 GB over the whole iteration; with every wire of the die in place the
-incremental route's workers hold more.
+``make slew_eco`` then ran twice, alone on the machine, with 14 threads
+(``ECO_ROUTE_THREADS``) and jemalloc:
 
-The final therefore still comes from the Vt ECO (``FINAL_FROM ?= vt_eco``),
-and the slew pins stay open. The stage is kept and runs only by name. Whether fewer threads keep
-its route under the machine's memory is not known: run 23's notes on the
-router put the peak on its batches of workers, not on its threads.
-The stage's floor error has not run.
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Route
+     - End
+   * - 1 (before the sign-off run below)
+     - the router's own strategy (``eco_detailed_route``): pin access 3 min
+       58 s (10.4 GB), then the first iteration over the whole die, whose
+       workers are 7 gcells wide, in ripup mode INCR
+     - ``DRT-1231`` (``Pin u_rx_extract.u_payload_compactor.held_data[47]/SE
+       does not have access point``) at the start of the first iteration,
+       on a scan enable leaf net that the ECO did not touch, as run 23's
+       incremental route had met on an ``SI`` pin; memory 30.5 GB at 10%
+       and 44.9 GB at 20% of the iteration (3 min 5 s in); killed by the
+       machine's memory guard at 49.0 GB, 11 min 33 s after the stage began
+   * - 2 (after it)
+     - the same edits, with the wires of that scan enable leaf net
+       (``scan_enable_0_733_out``, 17 pins) taken off beforehand, and the
+       route run step by step (``detailed_route -single_step_dr``, then
+       ``drt::detailed_route_step_drt``): a first step over the whole die
+       in ripup mode INCR with workers of 3 gcells, then the router's DRC
+       steps
+     - pin access 4 min 42 s (10.4 GB); killed by the memory guard at
+       48.9 GB early in the first step, 12 min 49 s after the stage began
+
+The router's source (``FlexDR::optimizationFlow``, read, not run) keeps
+every worker of a batch until the batch ends, and smaller workers only make
+more of them a batch, so the second attempt's smaller workers did not lower
+the peak. Run 26's full route of the same die, with no wires in place,
+peaked at 47.6 GB; with every wire in place, an incremental route needs
+more than the machine's 47 GB. Run 23's incremental route with 8 threads
+peaked at 47.8 GB; whether fewer threads keep this one under the limit is
+not known. So the stage has no routed database, the final still comes from
+the Vt ECO (``FINAL_FROM ?= vt_eco``), and the slew pin stays open. The
+stage is kept and runs only by name; its floor error has not run.
+
+The same limit binds the functional ECO's layout (``make eco-layout``),
+which routes its changed nets in the same incremental mode on the same
+die: it has not been run on this level.
+
+Whole sign-off of the final from the Vt ECO
+-------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran the sign-off alone on the final
+from the Vt ECO (run 26's route, the default ``FINAL_FROM``) with 8 jobs, in
+4,644 s (1 h 17 min)::
+
+    SIGNOFF OPEN elgon_gfpm (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check passed but electrical: lock, size, structure, design, equiv,
+bench, lvs, coverage, rtl, gatesim, crossings, grid, placement, drc,
+macros, mutants, parasitics, slack, corners, power, exceptions, constrained,
+clocks, sdc, ir, routing and goals. Its figures (runs/signoff.csv): setup
++3.337 ps and hold +3.873 ps over both modes and all corners, 124,892 timed
+endpoints, 200.4 mW, 23,439.5 um2 of cells, 1,253,890 um of wire. Electrical
+failed on one pin in each mode at SS, under its open item:
+``u_rx_fifo.u_banks.g_column[3].read_data[15]/D`` at 324.1 ps against
+320 ps, the same figure as the flow's own timing. The capacitance checks and
+the port buffers passed.
+
+The run made the views stage start next; it was stopped so that the slew
+ECO could have the machine, so this run wrote no views and ran no project
+check.

@@ -2,13 +2,15 @@
 # the extracted wires put over the slew aim at SS
 #
 # The global route stage repairs slew on estimated wires, and the extraction of the routed wires
-# reads some long two-pin nets from weak drivers higher (run 26: a BUFx3 across 145 um into an
-# RX FIFO read register, 324.1 ps at SS against Liberty's 320 ps; AO21x1 read multiplexers of the
-# TX FIFO's column 2 across about 100 um, 310 to 314 ps). A Vt swap of the driver moves such a pin
-# by a few ps only, since the wire's own RC sets most of its slew. Here each such net gets a buffer
-# halfway along it, which drives the pins over the aim; the two halves are routed again by the
-# router's incremental mode beside the wires that stay (flow/lib/incremental_route.tcl). The stage
-# fails when a pin stays over Liberty's limit at SS, or setup at SS or hold at FF ends under its floor.
+# reads some long nets higher (run 27: a BUFx3 across 145 um into an RX FIFO read register,
+# 324.1 ps at SS against Liberty's 320 ps, where the wire's own RC sets most of the slew and a Vt
+# swap of the driver moved it by a few ps only; AO21x1 read multiplexers of the FIFOs across the
+# macro row, about 100 um, up to 314 ps). Each such net gets a buffer aimed halfway along it, which
+# drives the pins over the aim; the legalizer puts it on the nearest free row. The changed nets are
+# routed again by the router's incremental mode beside the wires that stay, with the steps of
+# flow/lib/incremental_route.tcl around it. The stage fails when a pin stays over Liberty's limit
+# at SS, or setup at SS or hold at FF ends under its floor. It runs only by name: its route has not
+# yet ended within the machine's memory (runs/27).
 
 source flow/elgon_gfpm/setup.tcl
 source flow/elgon_gfpm/fillers.tcl
@@ -167,9 +169,81 @@ if {[info exists ::env(SLEW_ECO_UNTIL)] && $::env(SLEW_ECO_UNTIL) eq "global_rou
   exit
 }
 
-# Route the changed nets beside the wires that stay
+# Take the wires off the nets whose pins the router found no access to in an earlier run of this
+# stage (DRT-1231), so that the first attempt routes them with their guides instead of stopping
+# on them: u_rx_extract.u_payload_compactor.held_data[47]/SE in run 27
+foreach pin_name [list {u_rx_extract.u_payload_compactor.held_data\[47\]/SE}] {
+  set instance [file dirname $pin_name]
+  set pin [file tail $pin_name]
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map [list "\\" ""] $instance]] }
+  if {$inst eq "NULL"} { error "slew ECO: no instance $instance" }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "slew ECO: $pin_name has no routed net to clear" }
+  if {[llength [$net getGuides]] == 0} { error "slew ECO: [$net getName] has no guide to be routed again with" }
+  odb::dbWire_destroy [$net getWire]
+  puts "slew ECO: took the wires off [$net getName] ([llength [$net getITerms]] pins), for $pin_name"
+}
+
+# Route the changed nets beside the wires that stay, step by step: a first step over the whole die
+# in ripup mode INCR, as the router's own first iteration on a routed database, then its DRC steps
+# around the markers until none is left. SLEW_ECO_ROUTE_SIZE sets the first step's worker size in
+# gcells. In run 27 the router ran out of the machine's memory (49 GB) early in that first step,
+# with workers of 7 gcells and of 3, since it keeps every worker of a batch until the batch ends.
+# The error DRT-1231 (a pin with no access point) is mended as in eco_detailed_route.
+set route_size [expr {[info exists ::env(SLEW_ECO_ROUTE_SIZE)] ? $::env(SLEW_ECO_ROUTE_SIZE) : 7}]
+proc slew_eco_route {report_prefix size {attempts 3}} {
+  set block [ord::get_db_block]
+  set shape 8
+  set marker 32
+  # size offset maze_end drc_cost marker_cost fixed_shape_cost marker_decay ripup_mode follow_guide
+  set steps [list [list $size 0 3 $shape 0 $shape 0.95 3 1]]
+  foreach {drc fixed} [list $shape [expr {2 * $shape}] [expr {2 * $shape}] [expr {3 * $shape}] \
+      [expr {4 * $shape}] [expr {4 * $shape}] [expr {8 * $shape}] [expr {10 * $shape}]] {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} { lappend steps [list 7 $offset 8 $drc $marker $fixed 0.95 0 0] }
+  }
+  eco_hold_guides
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set log ${report_prefix}_$attempt.log
+    puts "slew ECO: detailed route attempt $attempt in steps, workers of $size gcells first, log in $log"
+    set failed [catch {
+      tee -file $log [list detailed_route -output_drc ${report_prefix}_drc.rpt -single_step_dr -verbose 1]
+      set index 0
+      foreach step $steps {
+        tee -append -file $log [list drt::detailed_route_step_drt {*}$step]
+        set markers [detailed_route_num_drvs]
+        puts "slew ECO: route step $index ($step): $markers markers"
+        incr index
+        if {$markers == 0} break
+      }
+      tee -append -file $log [list drt::step_end]
+    } message]
+    if {!$failed} {
+      if {$markers > 0} { error "slew ECO: $markers router markers after [llength $steps] steps" }
+      eco_restore_guides
+      return $attempt
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> instance pin]} {
+      error "slew ECO: detailed route attempt $attempt failed: $message"
+    }
+    set inst [$block findInst $instance]
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getWire] eq "NULL"} {
+      error "slew ECO: detailed route stopped on $instance/$pin, which has no routed net to clear"
+    }
+    puts "slew ECO: attempt $attempt stopped on $instance/$pin, taking the wires off [[$term getNet] getName]"
+    set net [$term getNet]
+    odb::dbWire_destroy [$net getWire]
+    eco_restore_guides [list [$net getName]]
+    if {[llength [$net getGuides]] == 0} { error "slew ECO: [$net getName] has no guide to be routed again with" }
+  }
+  error "slew ECO: no clean stop after $attempts attempts"
+}
 if {[info exists ::env(ECO_ROUTE_THREADS)]} { set_thread_count $::env(ECO_ROUTE_THREADS) }
-eco_detailed_route $report_dir/slew_eco_route 64
+slew_eco_route $report_dir/slew_eco_route $route_size
 set_thread_count $thread_count
 check_antennas -report_file $report_dir/slew_eco_antennas.rpt
 
