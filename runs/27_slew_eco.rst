@@ -118,6 +118,26 @@ failed on one pin in each mode at SS, under its open item:
 320 ps, the same figure as the flow's own timing. The capacitance checks and
 the port buffers passed.
 
-The run made the views stage start next; it was stopped so that the slew
-ECO could have the machine, so this run wrote no views and ran no project
-check.
+The make run went on to the views, which were stopped so that the slew
+ECO could have the machine; after its second attempt the views and the
+project checks ran alone, one after the other, on the same final:
+
+- ``make views`` and ``views-check``: every view written in 864 s (SS 214 s,
+  TT 237 s, FF 196 s, then the two modes' SDC); ``views-check`` passed on
+  1,215 port bits, and its selftest failed every bad case.
+- The project checks (``make -k -j 3``, 814 s): ``scan-shift`` passed
+  (16 chains shift with their length and inversion, 254 s) and
+  ``x-check`` passed, each selftest failing every bad case.
+  ``check-layout`` passed utilization (62.4% of the placeable area) and the
+  SLVT share (5,125 of 161,329 cells, 3.2%), and failed the SRAM clock
+  lead: the SRAMs' clock leads the mean of their 1,110 writing registers by
+  134.6 ps at SS (91.1 ps at FF), over the window of 100 to 130 ps. Run
+  25's cts stage had put it at 119.1 ps on placement estimates; run 24's
+  route read 112.7 ps against 118.3 ps at its tree stage. The sign-off's
+  setup and hold pass on every path into the SRAMs.
+
+With run 25's stages up to the clock stage (35 min) and run 26's, ``make
+signoff`` of the base takes about 6 h 3 min.
+
+CI (``.ci/run`` on a clean clone of 398f6b1 with an empty HOME, 4 cores,
+beside the views) passed in 1,714 s.

@@ -281,3 +281,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - 0 (router's checker)
      - 165,051 at global route
      - not read
+   * - `27 slew ECO and whole sign-off of the Vt ECO's final <27_slew_eco.rst>`_
+     - 25b029b, 398f6b1
+     - whole sign-off run of the final from the Vt ECO (SIGNOFF OPEN, 27 checks passed, one slew pin open); a slew ECO stage whose incremental route ran out of memory twice
+     - +3.3 (sign-off, routed)
+     - 0.0
+     - +3.9 (SS), +7.8 (TT), +4.4 (FF), sign-off, routed
+     - n/a
+     - 0 (sign-off routing, drc and lvs)
+     - not read
+     - 23,439.5 (sign-off)

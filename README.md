@@ -10,24 +10,24 @@ delineator, an extractor and a cut-through RX FIFO. A 32-bit register port on
 its own clock holds the enables, the payload type, the counters and the
 interrupt.
 
-![Routed layout of run 24 on the fixed outline, macro row along the south edge](runs/route24.png)
+![Routed layout of run 26 on the fixed outline, macro row along the south edge](runs/route26.png)
 
-Neither revision is signed off. The RTL was repaired after the last layout
-(run 24): the RX extractor now keeps a frame with one free FIFO word and
-passes its byte shifter on when a frame is dropped for room, and the TX line
-packer writes each frame's payload header when it builds the frame's core
-header, so every frame carries the payload type of that moment and short
-frames leave at the line rate. The scan enable is buffered as a tree at
-placement. It is timed in no mode, which is listed as a miss, and its
-settle time is given to the tester. Three new bench runs (`rx_keep`, `tx_type`,
-`tx_rate`) fail on the RTL before these repairs and pass on it now, and the
-function checks pass. Run 25 took the current RTL through synthesis
-(139,545 cells), placement, the clock stage, whose gate copies are now of at
-most 64 registers, and global routing (no overflow, setup +20.4 ps at SS),
-and run 26 routed it clean and mended its one setup miss by a Vt ECO stage
-(runs/26_route.rst); no whole sign-off run of that layout has run yet, so the
-signed figures below are run 24's, on the earlier RTL, whose whole sign-off run gave SIGNOFF FAIL with 24 checks
-passed. Every miss is listed in `signoff/pending`. There is no release yet.
+Neither revision is signed off. The current RTL keeps an RX frame with one
+free FIFO word and passes the byte shifter on when a frame is dropped for
+room, and the TX line packer writes each frame's payload header when it
+builds the frame's core header, so every frame carries the payload type of
+that moment and short frames leave at the line rate. The scan enable is
+buffered as a tree at placement; it is timed in no mode, which is listed as
+a miss, and its settle time is given to the tester. Run 26 routed this RTL
+clean, and a Vt ECO stage mended its one setup miss. The whole sign-off run
+of that final (run 27, `make signoff`, 1 h 17 min) gave SIGNOFF OPEN: 27
+checks pass, setup, hold, clocks, routing, DRC, LVS, IR drop and the
+gate-level runs among them, and electrical stays open on one data pin at
+324.1 ps of slew at SS against 320 ps. The slew ECO stage that buffers such
+nets places its cells, but the router's incremental route of them needs
+more memory than the machine has, and so does the functional ECO's layout,
+which has not run on this level. Every miss is listed in `signoff/pending`.
+There is no release yet.
 
 ## Targets and results
 
@@ -42,22 +42,22 @@ commit.
 | Coverage of lines and branches | 90% | 99.9% and 99.8% | not run | sign-off `coverage`, 37db1fd | met for the base |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; two survivors listed in `signoff/pending` | not run | sign-off `mutants`, 37db1fd | met for the base |
 | Synthesis | repeats exactly | 139,545 cells, 18,389.19 um2 for the current RTL (run 25); the earlier RTL's 137,607 cells repeated in four folders | not run on this level | runs/18, runs/25 | met for the earlier RTL, not yet repeated for the current one |
-| Netlist against the RTL, equivalence | every item passes | `rtl` and `equiv` pass on run 21's clock tree database, gate copies included | not run | runs/21 | met before routing |
+| Netlist against the RTL, equivalence | every item passes | `rtl` and `equiv` pass on the final netlist of the current RTL in run 27's whole sign-off run | not run | runs/27 | met |
 | Outline | die at most 54,200 um2, about 4.5:1 | 485.568 x 111.51 um, 54,146 um2 (4.35:1) | the same die | runs/21, 5467391 | met |
-| Core clock at SS, placed | slack not negative, +25 ps aimed | +33.1 ps, TNS 0 | not laid out | runs/21 | met |
-| Clock tree at SS | spread at most 60 ps, at most 400 ps, port registers within 30 ps of the mean, aim of 300 ps | 331.4 to 361.3 ps (29.9 ps), mean 344.9 ps, port registers 333.7 to 355.4 ps; FF spread 37.8 ps; aim of 300 ps not reached | frozen | runs/24, dfa96d8 | met at the tree stage |
-| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 112.7 ps at SS and 77.9 ps at FF on run 24's routed wires by `check-layout` (118.3 ps at its tree stage); run 22 had 95.8 ps | frozen | runs/24 | met |
-| Core clock at SS after global route | slack not negative, +20 ps aimed | +20.7 ps, TNS 0, after the setup and hold repairs | not laid out | runs/24 | met |
-| Hold after global route | slack not negative at FF and SS | +10.8 ps at FF after 4,453 hold buffers at a 15 ps margin (3,033 more at the cts stage) | not laid out | runs/24, 9a0d88b | met |
-| Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | met in both modes at every corner on run 24's plain route: setup +14.6 ps at SS, hold +0.1 ps at FF, +9.2 ps at TT and +23.1 ps at SS (run 22: hold -12.3 ps at FF) | not laid out | runs/24 | met |
-| Clock pin slew | at most 60 ps at TT | every clock pin within the limit by the sign-off's clocks check on run 24's plain route (worst 55.6 ps at TT on the flow's extraction), against 165 over it in run 22 | frozen | runs/24 | met |
-| Global route | no overflow | no overflow, 1,492,145 um | not laid out | runs/24 | met |
-| Utilization of the placeable area | 48% at start, at most 65% | 48.0% synthesized, 56.0% placed, 58.2% after the tree, 59.1% at global route | | runs/21, runs/24 | met |
-| SLVT share | at most 28% | 2.0% at global route | | runs/24 | met |
-| Static IR drop | at most 3% per rail | 1.24% on VDD and 0.85% on VSS, signed on run 22's plain route and passed again on run 24's (estimated 1.43% and 0.98% on run 16's layout) | not run | runs/22, runs/24 | met |
-| Detailed route, DRC, LVS | no violation | run 24's route ended with no violation of the router's checker and no antenna violation, in 2 h 17 min for the stage at 46.7 GB (14 threads, jemalloc); the sign-off's routing, drc and lvs checks pass on it | not run | runs/24 | met |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on run 24's plain route in about 2 h: 24 checks pass (setup, hold, clock slew, routing, DRC, LVS, IR drop among them); gatesim fails on one run, electrical is open on 4 slew pins and 3 port buffers, and slack and clocks fail only on their removed open items | not run | runs/24 | open |
-| Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from run 24's final database and read back by `views-check` (1,215 port bits) | not built, since no ECO layout is routed | `make views`, runs/24 | met for the base |
+| Core clock at SS, placed | slack not negative, +25 ps aimed | +41.9 ps, TNS 0 (current RTL) | not laid out | runs/25 | met |
+| Clock tree at SS | spread at most 60 ps, at most 400 ps, port registers within 30 ps of the mean, aim of 300 ps | 346.6 to 381.9 ps (35.3 ps), mean 357.8 ps, port registers 347.9 to 366.7 ps at the cts stage; FF spread 52.5 ps; routed, the sign-off's port skew reads 33.0 ps at SS; aim of 300 ps not reached | frozen | runs/25, runs/27 | met |
+| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 134.6 ps at SS and 91.1 ps at FF on the final from the Vt ECO by `check-layout` (119.1 ps at SS at run 25's cts stage); run 24 had 112.7 ps routed | frozen | runs/25, runs/27 | missed by 4.6 ps |
+| Core clock at SS after global route | slack not negative, +20 ps aimed | +23.1 ps, TNS 0, after the setup and hold repairs | not laid out | runs/26 | met |
+| Hold after global route | slack not negative at FF and SS | +9.4 ps at FF after the hold repair at a 15 ps margin (5,962 more instances) | not laid out | runs/26 | met |
+| Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | met in both modes at every corner on the final from the Vt ECO: setup +3.3 ps at SS, hold +3.9 ps at SS, +7.8 ps at TT and +4.4 ps at FF | not laid out | runs/27 | met |
+| Clock pin slew | at most 60 ps at TT | every clock pin within the limit by the sign-off's clocks check, worst 44.0 ps at TT | frozen | runs/27 | met |
+| Global route | no overflow | no overflow, 1,534,504 um | not laid out | runs/26 | met |
+| Utilization of the placeable area | 48% at start, at most 65% | 57.2% placed, 62.4% at global route (current RTL) | | runs/25, runs/26 | met |
+| SLVT share | at most 28% | 3.2% at global route, 2.3% after the Vt ECO | | runs/26 | met |
+| Static IR drop | at most 3% per rail | 1.36% on VDD and 1.12% on VSS on the final from the Vt ECO | not run | runs/27 | met |
+| Detailed route, DRC, LVS | no violation | run 26's route ended with no violation of the router's checker and no antenna violation, in 2 h 1 min for the stage at 47.6 GB (14 threads, jemalloc); the sign-off's routing, drc and lvs checks pass on the final from the Vt ECO | not run | runs/26, runs/27 | met |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN on the final from the Vt ECO in 1 h 17 min: 27 checks pass (setup, hold, clocks, routing, DRC, LVS, IR drop and gatesim among them); electrical is open on one slew pin, 324.1 ps at SS against 320 ps | not run | runs/27 | open |
+| Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from the final from the Vt ECO (14 min) and read back by `views-check` (1,215 port bits) | not built, since no ECO layout is routed | `make views`, runs/27 | met for the base |
 | CI | passes, aim of 20 minutes | passes in 31 min on 7 of the 15 cores beside the last iterations of a route, from a clean clone of dcdd179 with an empty HOME | | `.ci/run` | passes, over the aim |
 
 ## Building and testing
@@ -92,25 +92,30 @@ synthesis, floorplan, power grid, placement (`place`), the clock tree
 (`clock_tree`, then `cts`, which sets the SRAM lead, stops on a miss of the
 tree's limits and orders the chains by clock leaf), the clock-pin check on
 the global routes (`clock_slew`), global and detailed routing
-(`global_route`, `route`), the fillers (`fill`), the final database, netlist
-and GDS from the filled route (`final`), the hand-off views (`views`, read
-back by `views-check`), the whole sign-off run in both modes, and the
-project's own checks beside it: `check-layout` (utilization, SLVT share and
-the SRAM clock lead), `scan-shift` (a pattern through all sixteen chains of
-the final netlist in Verilator) and `x-check`, each with a selftest on its
-bad cases. Each stage is reused when the content of its inputs is
-unchanged. It takes longer than one session today. In run 24 the stages
-from the tree to the final database took 3 h 14 min for `global_route` and
-`route` together (68 and 137 min, with 14 threads), the detailed route
-peaked at 46.7 GB, and run 22's whole sign-off run took 2 h 5 min, so run it
-alone on the machine. Every routed figure of the flow comes from the
+(`global_route`, `route`), the fillers (`fill`), the Vt ECO that swaps the
+cells of the last setup and slew misses to their SLVT twins without new
+wires (`vt_eco`), the final database, netlist and GDS (`final`), the whole
+sign-off run in both modes, then the hand-off views (`views`, read back by
+`views-check`), then the project's own checks: `check-layout`
+(utilization, SLVT share and the SRAM clock lead), `scan-shift` (a pattern
+through all sixteen chains of the final netlist in Verilator) and
+`x-check`, each with a selftest on its bad cases. The parts run one after
+another, since the sign-off run beside the views and the checks ran the
+machine out of memory. Each stage is reused when the content of its inputs
+is unchanged. On the current RTL the stages up to the clock
+stage took 35 min (run 25), the global route stage 84 min and the detailed
+route stage 2 h 1 min (14 threads, peak 47.6 GB), fill, Vt ECO and final
+18 min (run 26), the sign-off run 1 h 17 min, the views 14 min and the
+project checks 14 min (run 27): about 6 h 3 min, over the six hours that
+the requirements give it. Run it alone on the machine. Every routed figure of the flow comes from the
 extracted wires, read back at each corner, and a stage saves its database
 before it extracts, because the extractor drops the router's patches.
 
-The timing ECOs on a routed database are not part of the sign-off build or
-of CI. Their scripts stay in `flow/elgon_gfpm/` and run only by name
+The other timing ECOs on a routed database are not part of the sign-off
+build or of CI. Their scripts stay in `flow/elgon_gfpm/` and run only by name
 (`make eco_repair`, `timing_eco`, `incremental_eco`, `closure_eco`) or
-through `FINAL_FROM`. The held-wire timing ECO (`timing_eco`, with
+through `FINAL_FROM`, and so does the slew ECO (`make slew_eco`), whose
+incremental route ran out of the machine's memory in run 27. The held-wire timing ECO (`timing_eco`, with
 `check-eco-wires`) last ran at 7193d03 (runs/16), the router's incremental
 route (`incremental_eco`) at d7ce14d (runs/23), and the closure ECO at
 7193d03 (runs/16).
@@ -145,21 +150,17 @@ are `doc/integration.rst`, with the pin order in `doc/pin_order.rst`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- The layout of the current RTL. Every routed and signed figure above is
-  run 24's, on the RTL before the RX and TX repairs, so both revisions must
-  be laid out and signed off again.
+- One data pin over the slew limit at SS on the final from the Vt ECO
+  (324.1 ps against 320 ps), at the end of a 145 um net into an RX FIFO read
+  register. The slew ECO stage buffers it, but its incremental route ran out
+  of the machine's memory (49 GB) in run 27.
+- The SRAM clock lead on the routed wires, 134.6 ps at SS against the
+  window of 100 to 130 ps (run 27's `check-layout`); the cts stage had
+  placed it at 119.1 ps.
+- The functional ECO's layout on the current level, its sign-off and its
+  views: its route is the same incremental route on the same die.
 - The scan enable, which no mode times. Its insertion delay at SS, 639.4 ps
   at run 25's cts stage, is the tester's settle time.
-- The gate-level run registers with seed 2, which failed on run 24's final
-  netlist. Its likely cause, the extractor's three word credits, is mended,
-  but no final netlist of the mended RTL exists yet.
 - The gate tree's upper buffer inputs, up to 239.7 ps at TT on estimates
-  with the gate copies of 64 registers.
-- Run 24's 4 data pins over 320 ps at SS and 3 inputs without a port
-  buffer. The global route stage now mends both, but no route carries that
-  yet.
-- The run time of `make signoff`, which must fall under six hours: the
-  stages from synthesis to the final database took about 5 h in run 24 and
-  the sign-off run 2 h 5 min in run 22.
-- The functional ECO's layout on the current level, its sign-off and its
-  views.
+  with the gate copies of 64 registers, not yet read on routed wires.
+- The run time of `make signoff`, which must stay under six hours.
