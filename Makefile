@@ -87,8 +87,11 @@ vt_eco: fill
 # data net whose pins the extracted wires put over the slew aim at SS, the changed nets routed by
 # the router's incremental mode beside the wires that stay. The route covers the whole die in its
 # first iterations and needs more than a full route's memory (runs/27): run nothing beside it.
+# SLEW_ECO_THREADS sets its router's threads apart from ROUTE_THREADS, whose change would route
+# the whole die again.
+SLEW_ECO_THREADS ?= $(ROUTE_THREADS)
 slew_eco: vt_eco
-	$(call stage,slew_eco,vt_eco,flow/$(DESIGN)/slew_eco.tcl flow/lib/incremental_route.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),ECO_ROUTE_THREADS=$(ROUTE_THREADS) $(DETAILED_ROUTE) flow/$(DESIGN)/slew_eco.tcl,$(BUILD_DIR)/slew_eco.odb)
+	$(call stage,slew_eco,vt_eco,flow/$(DESIGN)/slew_eco.tcl flow/lib/incremental_route.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),ECO_ROUTE_THREADS=$(SLEW_ECO_THREADS) $(DETAILED_ROUTE) flow/$(DESIGN)/slew_eco.tcl,$(BUILD_DIR)/slew_eco.odb)
 
 # Timing ECOs, kept for reference and run only by name or through FINAL_FROM.
 # Timing ECO on the filled route: repairs timed on the fill stage's extraction, made in the global

@@ -73,8 +73,11 @@ eco-synth: eco-rtl
 eco-layout: final
 	$(MAKE) --no-print-directory eco-stage BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR)
 
+# ECO_LAYOUT_THREADS sets the ECO router's threads apart from ROUTE_THREADS, whose change would
+# route the base revision's whole die again on the way to its final database.
+ECO_LAYOUT_THREADS ?= $(ROUTE_THREADS)
 eco-stage:
-	$(call stage,eco,,flow/$(DESIGN)/eco.tcl scripts/eco_read_gate.py flow/lib/parasitics.tcl flow/lib/incremental_route.tcl flow/$(DESIGN)/fillers.tcl flow/lib/layout_image.py $(ECO_BASE_DIR)/final.stamp $(SETUP) $(FLOW_LIB) $(SDC),ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_ROUTE_THREADS=$(ROUTE_THREADS) $(DETAILED_ROUTE) flow/$(DESIGN)/eco.tcl,$(BUILD_DIR)/eco.gds)
+	$(call stage,eco,,flow/$(DESIGN)/eco.tcl scripts/eco_read_gate.py flow/lib/parasitics.tcl flow/lib/incremental_route.tcl flow/$(DESIGN)/fillers.tcl flow/lib/layout_image.py $(ECO_BASE_DIR)/final.stamp $(SETUP) $(FLOW_LIB) $(SDC),ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_ROUTE_THREADS=$(ECO_LAYOUT_THREADS) $(DETAILED_ROUTE) flow/$(DESIGN)/eco.tcl,$(BUILD_DIR)/eco.gds)
 
 # Sign off the ECO revision against the same limits, with its own configuration
 eco-signoff: eco-layout eco-synth

@@ -54,8 +54,7 @@ moved, 28 nets to route. The legalizer put the buffers of the nets that
 cross the macro row 14 to 21 um from their aims, on the first row above the
 macros (y = 45.4 um), since no row lies under the macros.
 
-``make slew_eco`` then ran twice, alone on the machine, with 14 threads
-(``ECO_ROUTE_THREADS``) and jemalloc:
+``make slew_eco`` then ran three times, alone on the machine, with jemalloc:
 
 .. list-table::
    :header-rows: 1
@@ -82,17 +81,31 @@ macros (y = 45.4 um), since no row lies under the macros.
        steps
      - pin access 4 min 42 s (10.4 GB); killed by the memory guard at
        48.9 GB early in the first step, 12 min 49 s after the stage began
+   * - 3 (after the project checks)
+     - the steps of attempt 2 with workers of 7 gcells, as the router's
+       own first iteration, and 6 threads (``SLEW_ECO_THREADS=6``) in place
+       of 14
+     - 28.3 GB at 10% and 42.5 GB at 20% of the first step (5 min 29 s
+       in), 46 GB in use soon after; stopped by hand before the memory
+       guard
 
 The router's source (``FlexDR::optimizationFlow``, read, not run) keeps
 every worker of a batch until the batch ends, and smaller workers only make
 more of them a batch, so the second attempt's smaller workers did not lower
-the peak. Run 26's full route of the same die, with no wires in place,
+the peak, and the third shows that fewer threads only slow its rise: the
+memory follows the share of the die done, 28 to 31 GB at 10% and 42 to
+45 GB at 20% with 6 or 14 threads. Run 26's full route of the same die, with no wires in place,
 peaked at 47.6 GB; with every wire in place, an incremental route needs
-more than the machine's 47 GB. Run 23's incremental route with 8 threads
-peaked at 47.8 GB; whether fewer threads keep this one under the limit is
-not known. So the stage has no routed database, the final still comes from
+more than the machine's 47 GB. So the stage has no routed database, the final still comes from
 the Vt ECO (``FINAL_FROM ?= vt_eco``), and the slew pin stays open. The
 stage is kept and runs only by name; its floor error has not run.
+
+A first try of the second attempt's command set ``ROUTE_THREADS=6``, which
+the route stage's stamp also hashes, so make began to route the whole die
+again; it was stopped at once and the stage's stamp put back, since the
+route's database had not been written. The slew ECO and the functional ECO
+now take their router threads from ``SLEW_ECO_THREADS`` and
+``ECO_LAYOUT_THREADS``.
 
 The same limit binds the functional ECO's layout (``make eco-layout``),
 which routes its changed nets in the same incremental mode on the same

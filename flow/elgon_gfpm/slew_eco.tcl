@@ -188,8 +188,9 @@ foreach pin_name [list {u_rx_extract.u_payload_compactor.held_data\[47\]/SE}] {
 # Route the changed nets beside the wires that stay, step by step: a first step over the whole die
 # in ripup mode INCR, as the router's own first iteration on a routed database, then its DRC steps
 # around the markers until none is left. SLEW_ECO_ROUTE_SIZE sets the first step's worker size in
-# gcells. In run 27 the router ran out of the machine's memory (49 GB) early in that first step,
-# with workers of 7 gcells and of 3, since it keeps every worker of a batch until the batch ends.
+# gcells. In run 27 the router ran out of the machine's memory (47 GB) early in that first step,
+# with workers of 7 gcells and of 3 and with 14 threads and 6, since it keeps every worker of a
+# batch until the batch ends.
 # The error DRT-1231 (a pin with no access point) is mended as in eco_detailed_route.
 set route_size [expr {[info exists ::env(SLEW_ECO_ROUTE_SIZE)] ? $::env(SLEW_ECO_ROUTE_SIZE) : 7}]
 proc slew_eco_route {report_prefix size {attempts 3}} {
