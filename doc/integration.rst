@@ -68,11 +68,10 @@ signal pin from outside the die edge.
      - 0
 
 Every signal pin is 0.024 um wide and reaches 0.084 um into the die.
-``core_clk`` enters at the middle of the north edge (x 241.164 um in run 16's
-layout). The position of every pin is listed in the pin order document, which
-is generated from run 16's final database. Because the current level is
-slightly larger, its pins will move when it is routed. Take the positions from
-the views of the revision that you integrate, never from this guide.
+``core_clk`` enters at the middle of the north edge (x 242.844 um in run 27's
+final database). The position of every pin is listed in the pin order
+document, which is generated from that database's views. Take the positions
+from the views of the revision that you integrate, never from this guide.
 
 Supplies
 --------
@@ -80,19 +79,17 @@ Supplies
 ``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of
 vertical M9 straps over the core, 1.6 um wide and running the full height of
 the core. The grid of this level has a ``VDD`` and a ``VSS`` strap every
-10.8 um across the block (45 of each on the current floorplan, run 19); run
-16's layout, whose views are described below, had 11 of each at a pitch of
-43.2 um. Connect every strap from the chip's grid or bumps. M8 and M9 inside
+10.8 um across the block (45 of each, run 19 and the views of run 27).
+Connect every strap from the chip's grid or bumps. M8 and M9 inside
 the block carry only the supplies.
 
 The block takes 3% of the supply as static IR drop on each rail, from its M9
 pins down, which is the specification's limit. This share counts each SRAM
 macro at 3 mW. If your grid above the block adds drop, the chip's total must be
-shared out between the two levels, because their drops add. The block does not
-yet meet its share. The sign-off's IR check on run 16's layout, after the
-timing ECO, measured 4.55% on ``VDD`` and 4.23% on ``VSS`` at the RX macros
-near the south edge (runs/16), so the figure that you budget for is still
-open.
+shared out between the two levels, because their drops add. The sign-off's
+static IR check on run 27's final database, with ideal supplies at the M9
+pins, measured 1.36% on ``VDD`` and 1.12% on ``VSS``, the worst near the SRAM
+clock's channel buffers above the macro row (runs/27).
 
 Clocks
 ------
@@ -120,7 +117,7 @@ is inside the block. In the ``shift`` mode both run at 100 MHz.
 The latency from each clock pin to the block's registers is given by the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty views.
 The figures below are the rising-edge arcs of the views that ``make views``
-wrote from run 16's final database.
+wrote from run 27's final database.
 
 .. list-table::
    :header-rows: 1
@@ -132,28 +129,28 @@ wrote from run 16's final database.
      - Longest path (ps)
    * - ``core_clk``
      - SS
-     - 293.8
-     - 567.7
+     - 189.8
+     - 384.6
    * - ``core_clk``
      - TT
-     - 225.2
-     - 463.1
+     - 151.0
+     - 317.6
    * - ``core_clk``
      - FF
-     - 185.2
-     - 401.8
+     - 127.7
+     - 283.8
    * - ``reg_clk``
      - SS
-     - 59.8
-     - 72.3
+     - 74.5
+     - 86.7
    * - ``reg_clk``
      - TT
-     - 46.3
-     - 57.4
+     - 60.5
+     - 71.7
    * - ``reg_clk``
      - FF
-     - 39.1
-     - 49.5
+     - 53.3
+     - 64.6
 
 Balance your tree to these latencies at the block's clock pins. The longest
 path is over the specification's target of 300 ps for the insertion delay,
@@ -233,9 +230,9 @@ Scan
 
 The block has sixteen scan chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. Chains 0 to 14 are on ``core_clk`` and chain 15 is on
-``reg_clk``, so no chain mixes clocks. In run 16's routed netlist, chains 0,
-3, 6, 9 and 12 hold 1,944 flops, the other core chains 1,945, and chain 15
-holds 99 (``scan-shift`` in the sign-off run of runs/16).
+``reg_clk``, so no chain mixes clocks. In the final netlist of run 27,
+chains 0, 5 and 10 hold 2,015 flops, the other core chains 2,016, and chain
+15 holds 97, 30,334 scan flops in all (``scan-shift``, runs/27).
 
 To shift, hold ``scan_en`` at 1 and both resets at 1, and run both clocks in
 phase at 100 MHz. ``scan_en`` is also the test enable of the clock gates, so
@@ -307,7 +304,7 @@ Note the following about the views.
 * The kit's extraction rules hold one process corner, so the three SPEF files
   hold the same parasitics.
 * The SRAM has no layout in the kit, so its cell in the GDS is empty.
-* The area in the Liberty views (34,330 um2) is the sum of the cell areas,
+* The area in the Liberty views (34,470 um2) is the sum of the cell areas,
   not that of the outline. Take the outline from the LEF.
 * The abstract carries no antenna data, so a top's antenna check does not see
   the gates behind the block's pins. Check the nets that cross the block's
@@ -327,12 +324,10 @@ of the same layer and position, and each pin's side with the floorplan.
 ``make views-check-selftest`` shows it failing on each bad case in
 ``tests/cases``.
 
-The views of run 16's final database were written by ``make views
-VIEW_THREADS=1`` on one core, with the database copied into the build folder
-(commit 3a216dd). The whole target took 31 min 2 s, and no session used more
-than 2.9 GB. At commit 0969e22, ``make views-check`` passed on them in 9 s,
-and ``make views-check-selftest`` showed each of its four bad cases failing in
-36 s.
+The views of run 27's final database were written by ``make views`` with 8
+threads, alone on the machine, in 864 s together with their check, and
+``make views-check`` passed on them (1,215 port bits); ``make
+views-check-selftest`` showed each of its bad cases failing.
 
 .. list-table::
    :header-rows: 1
@@ -340,35 +335,32 @@ and ``make views-check-selftest`` showed each of its four bad cases failing in
 
    * - Session
      - Time
-     - What it wrote from run 16's final database
+     - What it wrote from run 27's final database
    * - SS corner
-     - 528 s
-     - LEF (482.22 x 110.43 um, 1,215 signal pins, 11 M9 straps of each
-       supply, obstructions from M1 to M9), netlist (635,970 instances, of
-       which 466,773 fillers and 3,660 tap cells), SS SPEF (166,989 nets,
-       302 MB) and SS Liberty
+     - 214 s
+     - LEF (485.568 x 111.51 um, 1,215 signal pins, 45 M9 straps of each
+       supply), netlist (fillers and tap cells included), SS SPEF (161,823
+       nets, 302 MB) and SS Liberty
    * - TT corner
-     - 498 s
+     - 237 s
      - TT SPEF and TT Liberty
    * - FF corner
-     - 464 s
+     - 196 s
      - FF SPEF and FF Liberty
    * - ``func`` mode
-     - 175 s
+     - 96 s
      - ``func`` SDC, with 2,426 port delays on their reference pins
    * - ``shift`` mode
-     - 187 s
+     - 87 s
      - ``shift`` SDC, likewise
-   * - Pin order
-     - 7 s
-     - 1,237 rows (1,215 signal pins and 22 supply straps)
 
-Each Liberty view holds 600 clock-to-output arcs, 596 setup and 594 hold
-checks, and the shortest and longest clock paths of both clocks, with an area
-of 34,330 um2. The upper 16 bits of ``reg_wdata``, which no register reads,
-and ``scan_en``, which the ``func`` mode holds at 0, have no arc, and the two
-resets have no hold check. The three SPEF files differ only in the date of
-their header. The latencies in the clock table above come from these views.
+The pin order (1,215 signal pins and 90 supply straps) is written with the
+views. Each Liberty view holds 600 clock-to-output arcs, 596 setup and 594
+hold checks, and the shortest and longest clock paths of both clocks, with an
+area of 34,470 um2. The upper 16 bits of ``reg_wdata``, which no register
+reads, and ``scan_en``, which the ``func`` mode holds at 0, have no arc, and
+the two resets have no hold check. The latencies in the clock table above
+come from these views.
 
 Revisions
 ---------
@@ -392,17 +384,18 @@ which applies the ECO script to the base's final database and writes
 ``eco.odb`` and ``eco.gds``. ``make views BUILD_DIR=build/elgon_gfpm_eco``
 then writes that revision's views from ``eco.odb``, and ``make views-check
 BUILD_DIR=build/elgon_gfpm_eco`` reads them back. The ECO layout has not yet
-been routed on either base, so no views of the ECO revision exist yet. To try
-the ECO path of the target, it was run once on a folder that held run 16's
-base database as ``eco.odb``. It wrote every view from ``eco.odb`` in 25 min
-4 s, and ``views-check`` passed on them, which shows the path and not the ECO.
+been routed on the current base, so no views of the ECO revision exist yet.
+To try the ECO path of the target, it was run once on a folder that held run
+16's base database as ``eco.odb``. It wrote every view from ``eco.odb`` in 25
+min 4 s, and ``views-check`` passed on them, which shows the path and not the
+ECO.
 
 Open items
 ----------
 
-The following items are open. The layout figures come from run 16's layout,
-the latest routed one, and ``signoff/pending`` lists every item with its full
-history.
+The following items are open. The layout figures come from run 27's whole
+sign-off run and project checks on the final database of run 26's route, and
+``signoff/pending`` lists every item with its full history.
 
 .. list-table::
    :header-rows: 1
@@ -411,36 +404,28 @@ history.
    * - Item
      - Figure
      - Run
-   * - Setup at SS
-     - -43.8 ps into the RX macros' address, 26 endpoints (an estimate, since
-       the SRAM view is typical only). Run 17, which has the current RTL on
-       the earlier outline, keeps 83.5 ps on that path on its routed wires,
-       with -6.0 ps on one endpoint before any timing ECO.
-     - runs/16, runs/17
-   * - Hold
-     - -13.8 ps at SS, -44.5 ps at TT and -64.7 ps at FF, on 9, 51 and 106
-       endpoints
-     - runs/16
-   * - Static IR drop
-     - 4.55% on ``VDD`` and 4.23% on ``VSS``, against 3%
-     - runs/16
-   * - Clock-pin slew at TT
-     - 3 pins over 60 ps, worst 61.5 ps
-     - runs/15
-   * - Clock insertion delay at SS
-     - Up to 567.7 ps in the SS view of run 16's layout, against the
-       specification's 300 ps target
-     - runs/16, ``make views``
+   * - Data pin slew at SS
+     - One pin over Liberty's 320 ps: 324.1 ps at an RX FIFO read register's
+       ``D``, at the end of a 145 um net. Every other data pin is within the
+       limit, and setup and hold are met in both modes at every corner.
+     - runs/27
    * - SRAM clock lead at SS
-     - 117.3 ps, against 100 to 110 ps
-     - runs/16
-   * - DRC, LVS and routing rules
-     - 64 DRC markers (M4.S.2 58), 11 shorts in LVS, where the timing ECO's
-       router laid wires beside held nets
-     - runs/16
+     - 134.6 ps (91.1 ps at FF), against 100 to 130 ps. The sign-off's setup
+       and hold pass on every path into the SRAMs.
+     - runs/27
+   * - Clock insertion delay at SS
+     - Port registers at 361.4 ps on average and up to 394.4 ps, against the
+       specification's 300 ps target; their skew, 33.0 ps, is within its
+       limit
+     - runs/27
+   * - Scan enable
+     - Timed in no mode; the settle time above stands for it
+     - runs/25
    * - Scan chain length
-     - 1,944 or 1,945 flops on each core chain, against the plan's 1,000
-     - runs/09, runs/16
+     - 2,015 or 2,016 flops on each core chain, against the plan's 1,000
+     - runs/09, runs/27
    * - Functional ECO
-     - Planned (6 cells) on the current base, not yet routed or signed off
-     - runs/13, runs/17
+     - Planned (6 cells) on the current base, not yet routed or signed off:
+       the router's incremental route on this die needs more memory than the
+       build machine has
+     - runs/13, runs/27

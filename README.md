@@ -107,7 +107,9 @@ stage took 35 min (run 25), the global route stage 84 min and the detailed
 route stage 2 h 1 min (14 threads, peak 47.6 GB), fill, Vt ECO and final
 18 min (run 26), the sign-off run 1 h 17 min, the views 14 min and the
 project checks 14 min (run 27): about 6 h 3 min, over the six hours that
-the requirements give it. Run it alone on the machine. Every routed figure of the flow comes from the
+the requirements give it. Run it alone on the machine. The routed and
+signed figures above come from `make signoff` with its default,
+`FINAL_FROM=vt_eco` (run 27). Every routed figure of the flow comes from the
 extracted wires, read back at each corner, and a stage saves its database
 before it extracts, because the extractor drops the router's patches.
 
