@@ -23,7 +23,9 @@ clean, and a Vt ECO stage mended its one setup miss. The whole sign-off run
 of that final (run 27, `make signoff`, 1 h 17 min) gave SIGNOFF OPEN: 27
 checks pass, setup, hold, clocks, routing, DRC, LVS, IR drop and the
 gate-level runs among them, and electrical stays open on one data pin at
-324.1 ps of slew at SS against 320 ps. The slew ECO stage that buffers such
+324.1 ps of slew at SS against 320 ps. The project's `check-layout` finds
+the SRAM clock 134.6 ps ahead of its writing registers at SS on the routed
+wires, over the window of 100 to 130 ps. The slew ECO stage that buffers such
 nets places its cells, but the router's incremental route of them needs
 more memory than the machine has, and so does the functional ECO's layout,
 which has not run on this level. Every miss is listed in `signoff/pending`.
