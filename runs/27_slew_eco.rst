@@ -152,5 +152,6 @@ project checks ran alone, one after the other, on the same final:
 With run 25's stages up to the clock stage (35 min) and run 26's, ``make
 signoff`` of the base takes about 6 h 3 min.
 
-CI (``.ci/run`` on a clean clone of 398f6b1 with an empty HOME, 4 cores,
-beside the views) passed in 1,714 s.
+CI (``.ci/run`` on a clean clone with an empty HOME) passed in 1,714 s at
+398f6b1 (4 cores, beside the views), and in 1,357 s at d7a7596 and 1,418 s
+at 1ca2329 (6 jobs on 11 cores, alone).

@@ -60,7 +60,7 @@ commit.
 | Detailed route, DRC, LVS | no violation | run 26's route ended with no violation of the router's checker and no antenna violation, in 2 h 1 min for the stage at 47.6 GB (14 threads, jemalloc); the sign-off's routing, drc and lvs checks pass on the final from the Vt ECO | not run | runs/26, runs/27 | met |
 | Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN on the final from the Vt ECO in 1 h 17 min: 27 checks pass (setup, hold, clocks, routing, DRC, LVS, IR drop and gatesim among them); electrical is open on one slew pin, 324.1 ps at SS against 320 ps | not run | runs/27 | open |
 | Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from the final from the Vt ECO (14 min) and read back by `views-check` (1,215 port bits) | not built, since no ECO layout is routed | `make views`, runs/27 | met for the base |
-| CI | passes, aim of 20 minutes | passes in 28 min on 4 of the 15 cores beside the views, from a clean clone of 398f6b1 with an empty HOME | | `.ci/run`, runs/27 | passes, over the aim |
+| CI | passes, aim of 20 minutes | passes in 23 min with 6 jobs on 11 of the 15 cores, alone, from a clean clone of 1ca2329 with an empty HOME (28 min on 4 cores beside the views at 398f6b1) | | `.ci/run`, runs/27 | passes, over the aim |
 
 ## Building and testing
 
