@@ -83,15 +83,17 @@ fill: route
 vt_eco: fill
 	$(call stage,vt_eco,fill,flow/$(DESIGN)/vt_eco.tcl flow/lib/incremental_route.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/vt_eco.tcl,$(BUILD_DIR)/vt_eco.odb)
 
-# Slew ECO on the Vt ECO's database, run only by name or through FINAL_FROM: a buffer on each long
-# data net whose pins the extracted wires put over the slew aim at SS, the changed nets routed by
-# the router's incremental mode beside the wires that stay. The route covers the whole die in its
-# first iterations and needs more than a full route's memory (runs/27): run nothing beside it.
-# SLEW_ECO_THREADS sets its router's threads apart from ROUTE_THREADS, whose change would route
-# the whole die again.
+# Slew ECO on the Vt ECO's database, the default source of the final database: a buffer on each long
+# data net whose pins the extracted wires put over the slew aim at SS, and delay in front of the
+# SRAM clock branch when its lead is over the specification's window. The edits and the
+# incremental global route run in one session; the changed nets are routed in a session of their
+# own with every other net held as fixed wiring (flow/lib/route_session.tcl); a third session lays
+# their wires, puts the fillers back and judges the result on its extracted wires.
+# SLEW_ECO_THREADS sets the router's threads apart from ROUTE_THREADS, whose change would route the
+# whole die again.
 SLEW_ECO_THREADS ?= $(ROUTE_THREADS)
 slew_eco: vt_eco
-	$(call stage,slew_eco,vt_eco,flow/$(DESIGN)/slew_eco.tcl flow/lib/incremental_route.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),ECO_ROUTE_THREADS=$(SLEW_ECO_THREADS) $(DETAILED_ROUTE) flow/$(DESIGN)/slew_eco.tcl,$(BUILD_DIR)/slew_eco.odb)
+	$(call stage,slew_eco,vt_eco,flow/$(DESIGN)/slew_eco.tcl flow/lib/route_session.tcl flow/$(DESIGN)/eco_wires.tcl flow/$(DESIGN)/eco_wires_check.tcl flow/lib/incremental_route.tcl flow/lib/clock.tcl flow/$(DESIGN)/clock_settings.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),{ SLEW_ECO_PART=edit $(OPENROAD) flow/$(DESIGN)/slew_eco.tcl && ROUTE_DIR=$(BUILD_DIR)/slew_eco_route ROUTE_THREADS=$(SLEW_ECO_THREADS) $(DETAILED_ROUTE) flow/lib/route_session.tcl && SLEW_ECO_PART=finish $(OPENROAD) flow/$(DESIGN)/slew_eco.tcl; },$(BUILD_DIR)/slew_eco.odb)
 
 # Timing ECOs, kept for reference and run only by name or through FINAL_FROM.
 # Timing ECO on the filled route: repairs timed on the fill stage's extraction, made in the global
@@ -115,10 +117,10 @@ incremental_eco: eco_repair
 closure_eco: incremental_eco
 	$(call stage,closure_eco,incremental_eco,flow/$(DESIGN)/closure_eco.tcl flow/lib/incremental_route.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),$(OPENROAD) flow/$(DESIGN)/closure_eco.tcl,$(BUILD_DIR)/closure_eco.odb)
 
-# The final database comes from the Vt ECO on the filled route, which is the layout that is signed
-# off. FINAL_FROM names another stage to take it from: slew_eco, fill, timing_eco, incremental_eco
-# or closure_eco, none of which is part of the sign-off build or of CI.
-FINAL_FROM ?= vt_eco
+# The final database comes from the slew ECO on the Vt ECO's database, which is the layout that is
+# signed off. FINAL_FROM names another stage to take it from: vt_eco, fill, timing_eco,
+# incremental_eco or closure_eco, none of which is part of CI.
+FINAL_FROM ?= slew_eco
 final: $(FINAL_FROM)
 	$(call stage,final,$(FINAL_FROM),flow/$(DESIGN)/final.tcl flow/lib/layout_image.py flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/$(DESIGN)/final.tcl,$(BUILD_DIR)/final.gds)
 

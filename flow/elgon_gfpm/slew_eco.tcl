@@ -1,16 +1,21 @@
 # Elgon-GFPM slew ECO on the Vt ECO's database: a buffer on each long data net whose far pins
-# the extracted wires put over the slew aim at SS
+# the extracted wires put over the slew aim at SS, and delay in front of the SRAM clock branch
+# when the routed wires put its lead over the specification's window
 #
 # The global route stage repairs slew on estimated wires, and the extraction of the routed wires
 # reads some long nets higher (run 27: a BUFx3 across 145 um into an RX FIFO read register,
 # 324.1 ps at SS against Liberty's 320 ps, where the wire's own RC sets most of the slew and a Vt
 # swap of the driver moved it by a few ps only; AO21x1 read multiplexers of the FIFOs across the
 # macro row, about 100 um, up to 314 ps). Each such net gets a buffer aimed halfway along it, which
-# drives the pins over the aim; the legalizer puts it on the nearest free row. The changed nets are
-# routed again by the router's incremental mode beside the wires that stay, with the steps of
-# flow/lib/incremental_route.tcl around it. The stage fails when a pin stays over Liberty's limit
-# at SS, or setup at SS or hold at FF ends under its floor. It runs only by name: its route has not
-# yet ended within the machine's memory (runs/27).
+# drives the pins over the aim; the legalizer puts it on the nearest free row.
+#
+# The stage runs in three sessions (SLEW_ECO_PART): "edit" makes the edits and the incremental
+# global route, saves slew_eco_edit.odb, and writes a DEF, guides and the list of nets to route;
+# flow/lib/route_session.tcl routes those nets with every other net held as fixed wiring and
+# writes their wires as text; "finish" lays the wires into the edited database, puts the fillers
+# back, saves the stage and judges it on its extracted wires. The stage fails when the route left
+# a marker, a pin stays over Liberty's limit at SS, setup at SS or hold at FF ends under its floor,
+# or the SRAM lead ends outside its window.
 
 source flow/elgon_gfpm/setup.tcl
 source flow/elgon_gfpm/fillers.tcl
@@ -18,17 +23,14 @@ source flow/lib/open.tcl
 source flow/lib/report.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/incremental_route.tcl
+source flow/lib/clock.tcl
+source flow/elgon_gfpm/clock_settings.tcl
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set ::clock_tree_built 1
 file mkdir $report_dir
-open_routed_stage vt_eco
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Time the extraction of the same wires that the Vt ECO kept; the SDC follows the SPEF
-foreach corner $corners { read_spef -corner $corner $build_dir/vt_eco.spef }
-read_sdc $func_sdc
+set part [expr {[info exists ::env(SLEW_ECO_PART)] ? $::env(SLEW_ECO_PART) : "edit"}]
+if {$part ni {edit finish}} { error "slew ECO: SLEW_ECO_PART is $part, not edit or finish" }
+set fillers_file $build_dir/slew_eco_fillers.txt
 
 # Settings, in ps: the aim leaves 40 ps under Liberty's 320 ps for the sign-off's own extraction,
 # which read run 26's worst pins 15 ps over the flow's; the floors of setup at SS and hold at FF
@@ -37,11 +39,6 @@ set slew_limit 320.0
 set hold_floor 2.0
 set buffer_master BUFx4f_ASAP7_75t_L
 set max_buffers 60
-
-set slow [lindex [get_scenes SS] 0]
-set fast [lindex [get_scenes FF] 0]
-puts [format "slew ECO: routed setup %.1f ps at SS, hold %.1f ps at FF" \
-  [expr {[sta::worst_slack_scene $slow max] * 1e12}] [expr {[sta::worst_slack_scene $fast min] * 1e12}]]
 
 # Pins over a slew bound at SS, from the check's report
 proc slew_eco_pins {bound file} {
@@ -55,6 +52,41 @@ proc slew_eco_pins {bound file} {
   close $handle
   return [dict keys $pins]
 }
+# The SRAMs' clock pins and the clock pins of the registers that write them
+proc slew_eco_sram_sets {} {
+  global writers sram_pins macro_cells
+  set block [ord::get_db_block]
+  set sram_inputs {}
+  set sram_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_cells} continue
+    lappend sram_pins [$inst getName]/clk
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} { lappend sram_inputs $iterm }
+    }
+  }
+  set writers [register_fanin $sram_inputs]
+}
+proc slew_eco_sram_lead {corner} {
+  global writers sram_pins
+  return [expr {[mean_pin_latency $writers $corner] - [mean_pin_latency $sram_pins $corner]}]
+}
+lassign $sram_lead_window lead_low lead_high
+
+if {$part eq "edit"} {
+open_routed_stage vt_eco
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Time the extraction of the same wires that the Vt ECO kept; the SDC follows the SPEF
+foreach corner $corners { read_spef -corner $corner $build_dir/vt_eco.spef }
+read_sdc $func_sdc
+set slow [lindex [get_scenes SS] 0]
+set fast [lindex [get_scenes FF] 0]
+puts [format "slew ECO: routed setup %.1f ps at SS, hold %.1f ps at FF" \
+  [expr {[sta::worst_slack_scene $slow max] * 1e12}] [expr {[sta::worst_slack_scene $fast min] * 1e12}]]
+
 set pins [slew_eco_pins $slew_aim $report_dir/slew_eco.before.rpt]
 puts "slew ECO: [llength $pins] pins over $slew_aim ps at SS: [lrange $pins 0 29]"
 
@@ -139,6 +171,47 @@ foreach net_name [lsort [dict keys $plan]] {
     [$inst getName] $net_name [[$driver getInst] getName] [[$driver getMTerm] getName] [llength $moved] [llength $loads] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+# The SRAM clock lead: the SRAMs' clock ahead of the mean of the registers that write them, in the
+# specification's window at SS. Run 27's routed wires put it at 134.6 ps, over the window's top,
+# where the clock tree stage had aimed at its middle on placement estimates. A lead over the window
+# takes delay buffers in front of the SRAM branch's root, as the clock tree stage adds them, until
+# it is nearest the middle. The new nets are timed without wires here; the finishing session reads
+# the lead on the routed wires and fails outside the window.
+slew_eco_sram_sets
+set lead_aim [expr {($lead_low + $lead_high) / 2.0}]
+set lead [slew_eco_sram_lead SS]
+puts [format "slew ECO: SRAM clock leads its %d writing registers by %.1f ps at SS, window %.0f to %.0f ps" \
+  [llength $writers] $lead $lead_low $lead_high]
+set root [$block findInst sram_clock_root]
+if {$root eq "NULL"} { error "slew ECO: no SRAM clock root" }
+lassign [$root getLocation] root_x root_y
+set sram_delays 0
+while {$lead > $lead_high && $sram_delays < 3} {
+  set name slew_eco_sram_delay$sram_delays
+  set input_net [[[$root findITerm A] getNet] getName]
+  disconnect_pin $input_net sram_clock_root/A
+  add_clock_buffer $name BUFx2_ASAP7_75t_L [expr {$root_x / double($dbu) - 1.0}] [expr {$root_y / double($dbu)}]
+  connect_pin $input_net $name/A
+  connect_pin ${name}_out sram_clock_root/A
+  set rule [[$block findNet $input_net] getNonDefaultRule]
+  if {$rule ne "NULL"} { [$block findNet ${name}_out] setNonDefaultRule $rule }
+  lappend new_cells [$block findInst $name]
+  dict set targets $name [[$block findInst $name] getLocation]
+  incr sram_delays
+  set best [list BUFx2_ASAP7_75t_L [slew_eco_sram_lead SS]]
+  foreach master {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+    replace_cell $name [lindex [get_lib_cells */$master] 0]
+    set trial [slew_eco_sram_lead SS]
+    puts [format "slew ECO: %s as %s, SRAM clock leads by %.1f ps" $name $master $trial]
+    if {abs($trial - $lead_aim) < abs([lindex $best 1] - $lead_aim)} { set best [list $master $trial] }
+  }
+  lassign $best master lead
+  replace_cell $name [lindex [get_lib_cells */$master] 0]
+  set lead [slew_eco_sram_lead SS]
+  puts [format "slew ECO: %s (%s) in front of the SRAM clock root, SRAM clock leads by %.1f ps at SS (without the new wires)" $name $master $lead]
+  if {$lead < $lead_low} { error [format "slew ECO: the SRAM clock lead fell to %.1f ps, under the window" $lead] }
+}
+
 global_connect
 
 # Legalize the buffers alone: every other cell is locked for the placer and then released
@@ -163,90 +236,92 @@ global_route -end_incremental -congestion_report_file $report_dir/slew_eco_conge
 eco_check_guides $changed
 puts "slew ECO: [llength $changed] nets to route again: [lsort $changed]"
 
-if {[info exists ::env(SLEW_ECO_UNTIL)] && $::env(SLEW_ECO_UNTIL) eq "global_route"} {
-  write_db $build_dir/slew_eco_global_route.odb
-  puts "slew ECO: saved $build_dir/slew_eco_global_route.odb, stopped before detailed routing"
-  exit
-}
+# Note the fillers taken out, one a line, and save the edited database for the finishing session
+set handle [open $fillers_file w]
+foreach filler $removed_fillers { puts $handle $filler }
+close $handle
+write_db $build_dir/slew_eco_edit.odb
+puts "slew ECO: saved $build_dir/slew_eco_edit.odb and [llength $removed_fillers] fillers in $fillers_file"
 
-# Take the wires off the nets whose pins the router found no access to in an earlier run of this
-# stage (DRT-1231), so that the first attempt routes them with their guides instead of stopping
-# on them: u_rx_extract.u_payload_compactor.held_data[47]/SE in run 27
-foreach pin_name [list {u_rx_extract.u_payload_compactor.held_data\[47\]/SE}] {
-  set instance [file dirname $pin_name]
-  set pin [file tail $pin_name]
-  set inst [$block findInst $instance]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map [list "\\" ""] $instance]] }
-  if {$inst eq "NULL"} { error "slew ECO: no instance $instance" }
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "slew ECO: $pin_name has no routed net to clear" }
-  if {[llength [$net getGuides]] == 0} { error "slew ECO: [$net getName] has no guide to be routed again with" }
-  odb::dbWire_destroy [$net getWire]
-  puts "slew ECO: took the wires off [$net getName] ([llength [$net getITerms]] pins), for $pin_name"
-}
-
-# Route the changed nets beside the wires that stay, step by step: a first step over the whole die
-# in ripup mode INCR, as the router's own first iteration on a routed database, then its DRC steps
-# around the markers until none is left. SLEW_ECO_ROUTE_SIZE sets the first step's worker size in
-# gcells. In run 27 the router ran out of the machine's memory (47 GB) early in that first step,
-# with workers of 7 gcells and of 3 and with 14 threads and 6, since it keeps every worker of a
-# batch until the batch ends.
-# The error DRT-1231 (a pin with no access point) is mended as in eco_detailed_route.
-set route_size [expr {[info exists ::env(SLEW_ECO_ROUTE_SIZE)] ? $::env(SLEW_ECO_ROUTE_SIZE) : 7}]
-proc slew_eco_route {report_prefix size {attempts 3}} {
-  set block [ord::get_db_block]
-  set shape 8
-  set marker 32
-  # size offset maze_end drc_cost marker_cost fixed_shape_cost marker_decay ripup_mode follow_guide
-  set steps [list [list $size 0 3 $shape 0 $shape 0.95 3 1]]
-  foreach {drc fixed} [list $shape [expr {2 * $shape}] [expr {2 * $shape}] [expr {3 * $shape}] \
-      [expr {4 * $shape}] [expr {4 * $shape}] [expr {8 * $shape}] [expr {10 * $shape}]] {
-    foreach offset {0 -1 -2 -3 -4 -5 -6} { lappend steps [list 7 $offset 8 $drc $marker $fixed 0.95 0 0] }
+# Nets for the route session: those without wires, and those whose wires on M1, V1 or M2 lie over
+# a new cell, where they could block its pins. Every other net is held there, and loses its
+# guides in the copy that the session reads.
+set boxes [lmap inst $new_cells { set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+set low_layers {M1 V1 M2}
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set route_nets {}
+set over_cells {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend route_nets [$net getName] }
+    continue
   }
-  eco_hold_guides
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    set log ${report_prefix}_$attempt.log
-    puts "slew ECO: detailed route attempt $attempt in steps, workers of $size gcells first, log in $log"
-    set failed [catch {
-      tee -file $log [list detailed_route -output_drc ${report_prefix}_drc.rpt -single_step_dr -verbose 1]
-      set index 0
-      foreach step $steps {
-        tee -append -file $log [list drt::detailed_route_step_drt {*}$step]
-        set markers [detailed_route_num_drvs]
-        puts "slew ECO: route step $index ($step): $markers markers"
-        incr index
-        if {$markers == 0} break
+  set over 0
+  $path_itr begin $wire
+  while {!$over && [$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {[[$via getBottomLayer] getName] ne "M1"} continue
+      } elseif {[[$shape getTechLayer] getName] ni $low_layers} continue
+      foreach box $boxes {
+        lassign $box cx1 cy1 cx2 cy2
+        if {[$shape xMin] < $cx2 && [$shape xMax] > $cx1 && [$shape yMin] < $cy2 && [$shape yMax] > $cy1} { set over 1; break }
       }
-      tee -append -file $log [list drt::step_end]
-    } message]
-    if {!$failed} {
-      if {$markers > 0} { error "slew ECO: $markers router markers after [llength $steps] steps" }
-      eco_restore_guides
-      return $attempt
+      if {$over} break
     }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> instance pin]} {
-      error "slew ECO: detailed route attempt $attempt failed: $message"
-    }
-    set inst [$block findInst $instance]
-    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
-    if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getWire] eq "NULL"} {
-      error "slew ECO: detailed route stopped on $instance/$pin, which has no routed net to clear"
-    }
-    puts "slew ECO: attempt $attempt stopped on $instance/$pin, taking the wires off [[$term getNet] getName]"
-    set net [$term getNet]
-    odb::dbWire_destroy [$net getWire]
-    eco_restore_guides [list [$net getName]]
-    if {[llength [$net getGuides]] == 0} { error "slew ECO: [$net getName] has no guide to be routed again with" }
   }
-  error "slew ECO: no clean stop after $attempts attempts"
+  if {$over} {
+    if {[llength [$net getGuides]] == 0} { error "slew ECO: net [$net getName] lies over a new cell and has no guide" }
+    lappend route_nets [$net getName]
+    lappend over_cells [$net getName]
+  } else {
+    $net clearGuides
+  }
 }
-if {[info exists ::env(ECO_ROUTE_THREADS)]} { set_thread_count $::env(ECO_ROUTE_THREADS) }
-slew_eco_route $report_dir/slew_eco_route $route_size
+puts "slew ECO: [llength $route_nets] nets for the route session, [llength $over_cells] of them over a new cell: [lsort $over_cells]"
+set work $build_dir/slew_eco_route
+file delete -force $work
+file mkdir $work
+set handle [open $work/route_nets.txt w]
+foreach name [lsort $route_nets] { puts $handle $name }
+close $handle
+write_def $work/eco.def
+write_guides $work/eco.guide
+puts "slew ECO: wrote $work/eco.def, eco.guide and route_nets.txt for the route session"
+exit
+}
+
+# Finishing session: the edited database and the wires of flow/lib/route_session.tcl
+set work $build_dir/slew_eco_route
 set_thread_count $thread_count
-check_antennas -report_file $report_dir/slew_eco_antennas.rpt
+load_libraries
+read_db $build_dir/slew_eco_edit.odb
+set_dont_use $platform_dont_use
+set_parasitics
+set db [ord::get_db]
+set block [ord::get_db_block]
+set markers [string trim [exec cat $work/markers.txt]]
+if {$markers != 0} { error "slew ECO: the route session left $markers router markers ($work/drc.rpt)" }
+source flow/elgon_gfpm/eco_wires.tcl
+source flow/elgon_gfpm/eco_wires_check.tcl
+check_wire_text [$db getTech] $work/wires.txt
+puts "slew ECO: wires of [lay_wires $block $work/wires.txt] nets laid from the route session"
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[string match slew_eco_* [$inst getName]]} { lappend new_cells $inst }
+}
+set removed_fillers {}
+set handle [open $fillers_file]
+foreach line [split [string trimright [read $handle] "\n"] "\n"] { lappend removed_fillers $line }
+close $handle
+puts "slew ECO: [llength $new_cells] buffers and [llength $removed_fillers] fillers taken out"
 
 # Put back the fillers that no buffer covers, with their names and places, and fill the rest
 set restored 0
@@ -277,20 +352,27 @@ check_placement -verbose
 # Save before extracting, since the extractor reorders the database's wires
 save_stage slew_eco
 
-# Judge the result on the extraction of the new wires
+# Judge the result on the extraction of the new wires; the SDC follows the SPEF
 extract_routed $build_dir/slew_eco.spef
+read_sdc $func_sdc
+set slow [lindex [get_scenes SS] 0]
+set fast [lindex [get_scenes FF] 0]
 set setup [expr {[sta::worst_slack_scene $slow max] * 1e12}]
 set hold [expr {[sta::worst_slack_scene $fast min] * 1e12}]
 set over_aim [slew_eco_pins $slew_aim $report_dir/slew_eco.after.rpt]
 set over_limit [slew_eco_pins $slew_limit $report_dir/slew_eco.limit.rpt]
+slew_eco_sram_sets
+set lead [slew_eco_sram_lead SS]
 puts [format "slew ECO: setup %.1f ps at SS, hold %.1f ps at FF after the route" $setup $hold]
+puts [format "slew ECO: SRAM clock leads its %d writing registers by %.1f ps at SS (%.1f ps at FF) on the routed wires" \
+  [llength $writers] $lead [slew_eco_sram_lead FF]]
 puts "slew ECO: [llength $over_aim] pins over $slew_aim ps at SS: [lrange $over_aim 0 19]"
 puts "slew ECO: [llength $over_limit] pins over $slew_limit ps at SS: [lrange $over_limit 0 19]"
 tee -file $report_dir/slew_eco.timing.rpt -quiet { report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 -format end }
 tee -append -file $report_dir/slew_eco.timing.rpt -quiet { report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 -format end }
-if {[llength $over_limit] || $setup < 0 || $hold < $hold_floor} {
+if {[llength $over_limit] || $setup < 0 || $hold < $hold_floor || $lead < $lead_low || $lead > $lead_high} {
   file delete $build_dir/slew_eco.odb
-  error [format "slew ECO: %d pins over %.0f ps at SS, setup %.1f ps at SS or hold %.1f ps at FF under its floor (0 and %.1f ps)" \
-    [llength $over_limit] $slew_limit $setup $hold $hold_floor]
+  error [format "slew ECO: %d pins over %.0f ps at SS, setup %.1f ps at SS or hold %.1f ps at FF under its floor (0 and %.1f ps), or the SRAM lead %.1f ps out of its window (%.0f to %.0f ps)" \
+    [llength $over_limit] $slew_limit $setup $hold $hold_floor $lead $lead_low $lead_high]
 }
 report_stage slew_eco
