@@ -6,9 +6,23 @@ source flow/lib/open.tcl
 source flow/lib/report.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/incremental_route.tcl
+source flow/lib/held_route.tcl
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set ::clock_tree_built 1
 file mkdir $report_dir
+
+# The stage runs in three sessions (ECO_PART): "edit" plans and makes the edits with the
+# incremental global route, saves eco_edit.odb and writes a DEF, guides and the list of nets to
+# route; flow/lib/route_session.tcl routes those nets with every other net held as fixed wiring;
+# "finish" lays their wires into the edited database, puts the fillers back and writes the ECO
+# revision's database, GDS and timing. An incremental route in the router's own mode needed more
+# than the machine's memory on this die (runs/27, runs/28).
+set part [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "edit"}]
+if {$part ni {edit finish}} { error "eco: ECO_PART is $part, not edit or finish" }
+set work $build_dir/eco_held_route
+set fillers_file $build_dir/eco_fillers.txt
+set counts_file $build_dir/eco_counts.txt
+if {$part eq "edit"} {
 
 # Open the base revision's final database
 set base_dir $::env(ECO_BASE_DIR)
@@ -132,37 +146,37 @@ if {[info exists ::env(ECO_UNTIL)] && $::env(ECO_UNTIL) eq "global_route"} {
   exit
 }
 
-# Route the changed nets beside the wires that stay
-if {[info exists ::env(ECO_ROUTE_THREADS)]} { set_thread_count $::env(ECO_ROUTE_THREADS) }
-eco_detailed_route $report_dir/eco_route 64
-set_thread_count $thread_count
-check_antennas -report_file $report_dir/eco_antennas.rpt
-
-# Put back the fillers that no new cell covers, with their names and places
-set restored 0
-foreach filler $removed_fillers {
-  lassign $filler name master x y orient
-  set width [[$db findMaster $master] getWidth]
-  set height [[$db findMaster $master] getHeight]
-  set covered 0
-  foreach inst $new_cells {
-    set box [$inst getBBox]
-    if {$x < [$box xMax] && $x + $width > [$box xMin] && $y < [$box yMax] && $y + $height > [$box yMin]} {
-      set covered 1
-      break
-    }
-  }
-  if {$covered} {
-    dict unset eco_before_cells $name
-    continue
-  }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
+# Save the edited database, the fillers taken out and the counts for the finishing session, then
+# write the route session's inputs
+set handle [open $fillers_file w]
+foreach filler $removed_fillers { puts $handle $filler }
+close $handle
+set handle [open $counts_file w]
+puts $handle [list $touched [llength $changed]]
+close $handle
+write_db $build_dir/eco_edit.odb
+puts "eco: saved $build_dir/eco_edit.odb and [llength $removed_fillers] fillers in $fillers_file"
+held_route_prepare $work $new_cells
+exit
 }
-puts "eco: put back $restored of [llength $removed_fillers] fillers"
+
+# Finishing session: the edited database and the route session's wires
+set_thread_count $thread_count
+load_libraries
+read_db $build_dir/eco_edit.odb
+set_dont_use $platform_dont_use
+set_parasitics
+set db [ord::get_db]
+set block [ord::get_db_block]
+source $build_dir/eco_patch.tcl
+set new_cells [lmap cell $eco_cells { $block findInst [lindex $cell 0] }]
+set removed_fillers [split [string trimright [exec cat $fillers_file] "\n"] "\n"]
+lassign [exec cat $counts_file] touched changed_count
+source flow/elgon_gfpm/eco_wires.tcl
+source flow/elgon_gfpm/eco_wires_check.tcl
+held_route_lay $work
+check_antennas -report_file $report_dir/eco_antennas.rpt
+restore_fillers $removed_fillers $new_cells
 
 # Fill the freed sites again
 filler_placement -prefix ECO_FILLER_ $filler_cells
@@ -173,7 +187,6 @@ check_placement -verbose
 write_db $build_dir/eco.odb
 write_def $build_dir/eco.def
 write_verilog $build_dir/eco.v
-write_sdc $build_dir/eco.sdc
 puts "eco: saved $build_dir/eco.odb"
 
 # Stream out as the final stage does. The SRAM has no layout in the kit, so its cell is left empty.
@@ -192,12 +205,14 @@ puts "eco: wrote $build_dir/eco.gds"
 exec klayout -zz -r flow/lib/layout_image.py -rd "lefs=$lefs" -rd "layers=OUTLINE M2 M3 M4 M4.PIN M5.PIN" \
   -rd def_file=$build_dir/eco.def -rd png_file=$report_dir/eco.png -rd width=800
 
-# Report timing on the extracted wires at both corners
+# Report timing on the extracted wires at both corners; the SDC follows the SPEF
 extract_routed $build_dir/eco.spef
+read_sdc $func_sdc
+write_sdc $build_dir/eco.sdc
 set slow [lindex [get_scenes SS] 0]
 set fast [lindex [get_scenes FF] 0]
 set file [open $report_dir/eco.timing.rpt w]
-puts $file "$touched cells added or moved, [llength $changed] nets routed again"
+puts $file "$touched cells added or moved, $changed_count nets routed again"
 puts $file [format "worst setup slack at SS %.1f ps, TNS %.1f ps" [expr {[sta::worst_slack_scene $slow max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}]]
 puts $file [format "worst hold slack at FF %.1f ps, TNS %.1f ps" [expr {[sta::worst_slack_scene $fast min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e12}]]
 close $file
