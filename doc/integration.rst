@@ -68,7 +68,7 @@ signal pin from outside the die edge.
      - 0
 
 Every signal pin is 0.024 um wide and reaches 0.084 um into the die.
-``core_clk`` enters at the middle of the north edge (x 242.844 um in run 27's
+``core_clk`` enters at the middle of the north edge (x 242.844 um in run 28's
 final database). The position of every pin is listed in the pin order
 document, which is generated from that database's views. Take the positions
 from the views of the revision that you integrate, never from this guide.
@@ -79,7 +79,7 @@ Supplies
 ``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of
 vertical M9 straps over the core, 1.6 um wide and running the full height of
 the core. The grid of this level has a ``VDD`` and a ``VSS`` strap every
-10.8 um across the block (45 of each, run 19 and the views of run 27).
+10.8 um across the block (45 of each, run 19 and the views of run 28).
 Connect every strap from the chip's grid or bumps. M8 and M9 inside
 the block carry only the supplies.
 
@@ -87,9 +87,10 @@ The block takes 3% of the supply as static IR drop on each rail, from its M9
 pins down, which is the specification's limit. This share counts each SRAM
 macro at 3 mW. If your grid above the block adds drop, the chip's total must be
 shared out between the two levels, because their drops add. The sign-off's
-static IR check on run 27's final database, with ideal supplies at the M9
-pins, measured 1.36% on ``VDD`` and 1.12% on ``VSS``, the worst near the SRAM
-clock's channel buffers above the macro row (runs/27).
+static IR check on run 28's final database, with ideal supplies at the M9
+pins, measured 1.35% on the worse rail (run 27's final: 1.36% on ``VDD`` and
+1.12% on ``VSS``), the worst near the SRAM
+clock's channel buffers above the macro row (runs/27, runs/28).
 
 Clocks
 ------
@@ -117,7 +118,7 @@ is inside the block. In the ``shift`` mode both run at 100 MHz.
 The latency from each clock pin to the block's registers is given by the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty views.
 The figures below are the rising-edge arcs of the views that ``make views``
-wrote from run 27's final database.
+wrote from run 28's final database (the final from the slew ECO).
 
 .. list-table::
    :header-rows: 1
@@ -129,16 +130,16 @@ wrote from run 27's final database.
      - Longest path (ps)
    * - ``core_clk``
      - SS
-     - 189.8
-     - 384.6
+     - 208.7
+     - 382.0
    * - ``core_clk``
      - TT
-     - 151.0
-     - 317.6
+     - 164.6
+     - 315.7
    * - ``core_clk``
      - FF
-     - 127.7
-     - 283.8
+     - 138.3
+     - 282.2
    * - ``reg_clk``
      - SS
      - 74.5
@@ -230,9 +231,9 @@ Scan
 
 The block has sixteen scan chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. Chains 0 to 14 are on ``core_clk`` and chain 15 is on
-``reg_clk``, so no chain mixes clocks. In the final netlist of run 27,
+``reg_clk``, so no chain mixes clocks. In the final netlist of run 28,
 chains 0, 5 and 10 hold 2,015 flops, the other core chains 2,016, and chain
-15 holds 97, 30,334 scan flops in all (``scan-shift``, runs/27).
+15 holds 97, 30,334 scan flops in all (``scan-shift``, runs/28).
 
 To shift, hold ``scan_en`` at 1 and both resets at 1, and run both clocks in
 phase at 100 MHz. ``scan_en`` is also the test enable of the clock gates, so
@@ -324,8 +325,8 @@ of the same layer and position, and each pin's side with the floorplan.
 ``make views-check-selftest`` shows it failing on each bad case in
 ``tests/cases``.
 
-The views of run 27's final database were written by ``make views`` with 8
-threads, alone on the machine, in 864 s together with their check, and
+The views of run 28's final database were written by ``make views`` with 8
+threads, right after the sign-off run, in 819 s together with their check, and
 ``make views-check`` passed on them (1,215 port bits); ``make
 views-check-selftest`` showed each of its bad cases failing.
 
@@ -335,23 +336,23 @@ views-check-selftest`` showed each of its bad cases failing.
 
    * - Session
      - Time
-     - What it wrote from run 27's final database
+     - What it wrote from run 28's final database
    * - SS corner
-     - 214 s
+     - 228 s
      - LEF (485.568 x 111.51 um, 1,215 signal pins, 45 M9 straps of each
        supply), netlist (fillers and tap cells included), SS SPEF (161,823
        nets, 302 MB) and SS Liberty
    * - TT corner
-     - 237 s
+     - 203 s
      - TT SPEF and TT Liberty
    * - FF corner
-     - 196 s
+     - 209 s
      - FF SPEF and FF Liberty
    * - ``func`` mode
-     - 96 s
+     - 78 s
      - ``func`` SDC, with 2,426 port delays on their reference pins
    * - ``shift`` mode
-     - 87 s
+     - 75 s
      - ``shift`` SDC, likewise
 
 The pin order (1,215 signal pins and 90 supply straps) is written with the
@@ -393,9 +394,9 @@ ECO.
 Open items
 ----------
 
-The following items are open. The layout figures come from run 27's whole
-sign-off run and project checks on the final database of run 26's route, and
-``signoff/pending`` lists every item with its full history.
+The following items are open. The layout figures come from run 28's whole
+sign-off run and project checks on the final from the slew ECO on run 26's
+route, and ``signoff/pending`` lists every item with its full history.
 
 .. list-table::
    :header-rows: 1
@@ -404,15 +405,12 @@ sign-off run and project checks on the final database of run 26's route, and
    * - Item
      - Figure
      - Run
-   * - Data pin slew at SS
-     - One pin over Liberty's 320 ps: 324.1 ps at an RX FIFO read register's
-       ``D``, at the end of a 145 um net. Every other data pin is within the
-       limit, and setup and hold are met in both modes at every corner.
-     - runs/27
-   * - SRAM clock lead at SS
-     - 134.6 ps (91.1 ps at FF), against 100 to 130 ps. The sign-off's setup
-       and hold pass on every path into the SRAMs.
-     - runs/27
+   * - Routing rules beside the slew ECO's wires
+     - 25 spacing violations of the router's rules (corner spacing, end of
+       line), each between a net that the slew ECO routed again and a
+       neighbour that it kept. The KLayout deck's DRC and LVS pass; setup,
+       hold, slew and the SRAM clock lead (112.8 ps at SS) are met.
+     - runs/28
    * - Clock insertion delay at SS
      - Port registers at 361.4 ps on average and up to 394.4 ps, against the
        specification's 300 ps target; their skew, 33.0 ps, is within its
@@ -423,9 +421,9 @@ sign-off run and project checks on the final database of run 26's route, and
      - runs/25
    * - Scan chain length
      - 2,015 or 2,016 flops on each core chain, against the plan's 1,000
-     - runs/09, runs/27
+     - runs/09, runs/28
    * - Functional ECO
-     - Planned (6 cells) on the current base, not yet routed or signed off:
-       the router's incremental route on this die needs more memory than the
-       build machine has
-     - runs/13, runs/27
+     - Laid out on the current base (6 cells, 37 nets routed again, setup
+       and hold met on its extracted wires), not yet signed off, and without
+       views
+     - runs/13, runs/28

@@ -291,3 +291,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - 0 (sign-off routing, drc and lvs)
      - not read
      - 23,439.5 (sign-off)
+   * - `28 slew ECO with held wires, whole sign-off of its final <28_held_route.rst>`_
+     - 06448b8, f0ea1e4
+     - slew ECO (14 slew buffers, one SRAM clock delay buffer, 54 nets routed with the rest held, 916 s); whole sign-off run of its final (SIGNOFF FAIL, 27 checks passed, routing failed on 25 spacing violations); views and project checks pass; functional ECO laid out (788 s)
+     - +3.3 (sign-off, routed)
+     - 0.0
+     - +4.3 (sign-off, worst over modes and corners); +4.4 (FF, flow)
+     - n/a
+     - 25 routing-rule violations (sign-off routing); 0 (drc, lvs)
+     - 657,947 (final netlist)
+     - 23,441.2 (sign-off)

@@ -10,7 +10,7 @@ delineator, an extractor and a cut-through RX FIFO. A 32-bit register port on
 its own clock holds the enables, the payload type, the counters and the
 interrupt.
 
-![Routed layout of run 26 on the fixed outline, macro row along the south edge](runs/route26.png)
+![Routed layout of run 28's final on the fixed outline, macro row along the south edge](runs/route28.png)
 
 Neither revision is signed off. The current RTL keeps an RX frame with one
 free FIFO word and passes the byte shifter on when a frame is dropped for
@@ -19,16 +19,17 @@ builds the frame's core header, so every frame carries the payload type of
 that moment and short frames leave at the line rate. The scan enable is
 buffered as a tree at placement; it is timed in no mode, which is listed as
 a miss, and its settle time is given to the tester. Run 26 routed this RTL
-clean, and a Vt ECO stage mended its one setup miss. The whole sign-off run
-of that final (run 27, `make signoff`, 1 h 17 min) gave SIGNOFF OPEN: 27
-checks pass, setup, hold, clocks, routing, DRC, LVS, IR drop and the
-gate-level runs among them, and electrical stays open on one data pin at
-324.1 ps of slew at SS against 320 ps. The project's `check-layout` finds
-the SRAM clock 134.6 ps ahead of its writing registers at SS on the routed
-wires, over the window of 100 to 130 ps. The slew ECO stage that buffers such
-nets places its cells, but the router's incremental route of them needs
-more memory than the machine has, and so does the functional ECO's layout,
-which has not run on this level. Every miss is listed in `signoff/pending`.
+clean, a Vt ECO stage mended its one setup miss, and a slew ECO stage
+(run 28) buffered the long nets over the slew aim and delayed the SRAM
+clock branch into its window, routing the changed nets with every other
+net held as fixed wiring. The whole sign-off run of that final (run 28,
+`make signoff`, 1 h 18 min) gave SIGNOFF FAIL: 27 checks pass, setup, hold,
+clocks, electrical, DRC, LVS, IR drop and the gate-level runs among them,
+and routing fails on 25 spacing violations of the router's rules, each
+between a net that the slew ECO routed again and a kept neighbour. The
+project's checks pass, the SRAM clock lead among them (112.8 ps at SS). The
+functional ECO revision is laid out the same way but not yet signed off.
+Every miss is listed in `signoff/pending`.
 There is no release yet.
 
 ## Targets and results
@@ -44,23 +45,23 @@ commit.
 | Coverage of lines and branches | 90% | 99.9% and 99.8% | not run | sign-off `coverage`, 37db1fd | met for the base |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; two survivors listed in `signoff/pending` | not run | sign-off `mutants`, 37db1fd | met for the base |
 | Synthesis | repeats exactly | 139,545 cells, 18,389.19 um2 for the current RTL (run 25); the earlier RTL's 137,607 cells repeated in four folders | not run on this level | runs/18, runs/25 | met for the earlier RTL, not yet repeated for the current one |
-| Netlist against the RTL, equivalence | every item passes | `rtl` and `equiv` pass on the final netlist of the current RTL in run 27's whole sign-off run | not run | runs/27 | met |
+| Netlist against the RTL, equivalence | every item passes | `rtl` and `equiv` pass on the final netlist of the current RTL in run 28's whole sign-off run | not run | runs/28 | met |
 | Outline | die at most 54,200 um2, about 4.5:1 | 485.568 x 111.51 um, 54,146 um2 (4.35:1) | the same die | runs/21, 5467391 | met |
 | Core clock at SS, placed | slack not negative, +25 ps aimed | +41.9 ps, TNS 0 (current RTL) | not laid out | runs/25 | met |
 | Clock tree at SS | spread at most 60 ps, at most 400 ps, port registers within 30 ps of the mean, aim of 300 ps | 346.6 to 381.9 ps (35.3 ps), mean 357.8 ps, port registers 347.9 to 366.7 ps at the cts stage; FF spread 52.5 ps; routed, the sign-off's port skew reads 33.0 ps at SS; aim of 300 ps not reached | frozen | runs/25, runs/27 | met |
-| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 134.6 ps at SS and 91.1 ps at FF on the final from the Vt ECO by `check-layout` (119.1 ps at SS at run 25's cts stage); run 24 had 112.7 ps routed | frozen | runs/25, runs/27 | missed by 4.6 ps |
+| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 112.8 ps at SS and 78.6 ps at FF on the final from the slew ECO by `check-layout`, with one BUFx3 in front of the SRAM clock root (134.6 ps on run 26's route) | frozen | runs/28 | met |
 | Core clock at SS after global route | slack not negative, +20 ps aimed | +23.1 ps, TNS 0, after the setup and hold repairs | not laid out | runs/26 | met |
 | Hold after global route | slack not negative at FF and SS | +9.4 ps at FF after the hold repair at a 15 ps margin (5,962 more instances) | not laid out | runs/26 | met |
-| Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | met in both modes at every corner on the final from the Vt ECO: setup +3.3 ps at SS, hold +3.9 ps at SS, +7.8 ps at TT and +4.4 ps at FF | not laid out | runs/27 | met |
-| Clock pin slew | at most 60 ps at TT | every clock pin within the limit by the sign-off's clocks check, worst 44.0 ps at TT | frozen | runs/27 | met |
+| Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | met in both modes at every corner on the final from the slew ECO: setup +3.3 ps, hold +4.3 ps (sign-off's worst over both modes and all corners) | +3.3 ps at SS and +4.4 ps at FF on the ECO layout's own extraction, not signed off | runs/28 | met for the base |
+| Clock pin slew | at most 60 ps at TT | every clock pin within the limit by the sign-off's clocks check | frozen | runs/28 | met |
 | Global route | no overflow | no overflow, 1,534,504 um | not laid out | runs/26 | met |
 | Utilization of the placeable area | 48% at start, at most 65% | 57.2% placed, 62.4% at global route (current RTL) | | runs/25, runs/26 | met |
 | SLVT share | at most 28% | 3.2% at global route, 2.3% after the Vt ECO | | runs/26 | met |
-| Static IR drop | at most 3% per rail | 1.36% on VDD and 1.12% on VSS on the final from the Vt ECO | not run | runs/27 | met |
-| Detailed route, DRC, LVS | no violation | run 26's route ended with no violation of the router's checker and no antenna violation, in 2 h 1 min for the stage at 47.6 GB (14 threads, jemalloc); the sign-off's routing, drc and lvs checks pass on the final from the Vt ECO | not run | runs/26, runs/27 | met |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN on the final from the Vt ECO in 1 h 17 min: 27 checks pass (setup, hold, clocks, routing, DRC, LVS, IR drop and gatesim among them); electrical is open on one slew pin, 324.1 ps at SS against 320 ps | not run | runs/27 | open |
-| Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from the final from the Vt ECO (14 min) and read back by `views-check` (1,215 port bits) | not built, since no ECO layout is routed | `make views`, runs/27 | met for the base |
-| CI | passes, aim of 20 minutes | passes in 23 min with 6 jobs on 11 of the 15 cores, alone, from a clean clone of 1ca2329 with an empty HOME (28 min on 4 cores beside the views at 398f6b1) | | `.ci/run`, runs/27 | passes, over the aim |
+| Static IR drop | at most 3% per rail | 1.35% on the worse rail on the final from the slew ECO | not run | runs/28 | met |
+| Detailed route, DRC, LVS | no violation | run 26's route ended with no violation of the router's checker (2 h 1 min at 47.6 GB, 14 threads, jemalloc); the slew ECO's route of its 54 nets with the others held ended with no marker, and the sign-off's drc and lvs pass on its final, but its routing check finds 25 spacing violations of the router's rules between the rerouted nets and kept ones | 37 nets routed with no router marker, not signed off | runs/26, runs/28 | missed: 25 routing violations |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on the final from the slew ECO in 1 h 18 min: 27 checks pass (setup, hold, clocks, electrical, DRC, LVS, IR drop and gatesim among them); routing fails on 25 spacing violations | not run | runs/28 | open |
+| Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from the final from the slew ECO (14 min) and read back by `views-check` (1,215 port bits) | not built | `make views`, runs/28 | met for the base |
+| CI | passes, aim of 20 minutes | passes in 33 min with 4 jobs on 5 cores from a clean clone of f0ea1e4 with an empty HOME, beside the sign-off run; 23 min with 6 jobs on 11 cores, alone, at 1ca2329 | | `.ci/run`, runs/28 | passes, over the aim |
 
 ## Building and testing
 
@@ -96,7 +97,9 @@ tree's limits and orders the chains by clock leaf), the clock-pin check on
 the global routes (`clock_slew`), global and detailed routing
 (`global_route`, `route`), the fillers (`fill`), the Vt ECO that swaps the
 cells of the last setup and slew misses to their SLVT twins without new
-wires (`vt_eco`), the final database, netlist and GDS (`final`), the whole
+wires (`vt_eco`), the slew ECO that buffers the long nets over the slew
+aim and delays the SRAM clock branch when its routed lead is over the
+window (`slew_eco`), the final database, netlist and GDS (`final`), the whole
 sign-off run in both modes, then the hand-off views (`views`, read back by
 `views-check`), then the project's own checks: `check-layout`
 (utilization, SLVT share and the SRAM clock lead), `scan-shift` (a pattern
@@ -106,20 +109,23 @@ another, since the sign-off run beside the views and the checks ran the
 machine out of memory. Each stage is reused when the content of its inputs
 is unchanged. On the current RTL the stages up to the clock
 stage took 35 min (run 25), the global route stage 84 min and the detailed
-route stage 2 h 1 min (14 threads, peak 47.6 GB), fill, Vt ECO and final
-18 min (run 26), the sign-off run 1 h 17 min, the views 14 min and the
-project checks 14 min (run 27): about 6 h 3 min, over the six hours that
-the requirements give it. Run it alone on the machine. The routed and
-signed figures above come from `make signoff` with its default,
-`FINAL_FROM=vt_eco` (run 27). Every routed figure of the flow comes from the
-extracted wires, read back at each corner, and a stage saves its database
-before it extracts, because the extractor drops the router's patches.
+route stage 2 h 1 min (14 threads, peak 47.6 GB), fill and Vt ECO 9 min
+(run 26), the slew ECO 15 min and final 9 min, the sign-off run 1 h 18 min,
+the views 14 min and the project checks 13 min (run 28): about 6 h 18 min,
+over the six hours that the requirements give it. Run it alone on the
+machine. The routed and signed figures above come from `make signoff` with
+its default, `FINAL_FROM=slew_eco` (run 28). Every routed figure of the flow
+comes from the extracted wires, read back at each corner, and a stage saves
+its database before it extracts, because the extractor drops the router's patches.
 
 The other timing ECOs on a routed database are not part of the sign-off
 build or of CI. Their scripts stay in `flow/elgon_gfpm/` and run only by name
 (`make eco_repair`, `timing_eco`, `incremental_eco`, `closure_eco`) or
-through `FINAL_FROM`, and so does the slew ECO (`make slew_eco`), whose
-incremental route ran out of the machine's memory in run 27. The held-wire timing ECO (`timing_eco`, with
+through `FINAL_FROM`. The slew ECO and the functional ECO's layout route
+their changed nets in a session of their own with every other net held as
+fixed wiring (`flow/lib/route_session.tcl`, run 28), since the router's
+incremental mode ran out of the machine's memory on this die (runs 27 and
+28). The held-wire timing ECO (`timing_eco`, with
 `check-eco-wires`) last ran at 7193d03 (runs/16), the router's incremental
 route (`incremental_eco`) at d7ce14d (runs/23), and the closure ECO at
 7193d03 (runs/16).
@@ -154,15 +160,13 @@ are `doc/integration.rst`, with the pin order in `doc/pin_order.rst`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- One data pin over the slew limit at SS on the final from the Vt ECO
-  (324.1 ps against 320 ps), at the end of a 145 um net into an RX FIFO read
-  register. The slew ECO stage buffers it, but its incremental route ran out
-  of the machine's memory three times in run 27, with 14 and 6 threads.
-- The SRAM clock lead on the routed wires, 134.6 ps at SS against the
-  window of 100 to 130 ps (run 27's `check-layout`); the cts stage had
-  placed it at 119.1 ps.
-- The functional ECO's layout on the current level, its sign-off and its
-  views: its route is the same incremental route on the same die.
+- 25 spacing violations of the router's rules on the final from the slew
+  ECO, found by the sign-off's routing check, each between a net that the
+  slew ECO routed again and a neighbour that its route session held as
+  fixed wiring. A second round that routes both nets of each is not yet
+  written.
+- The functional ECO revision's sign-off and views: its layout is routed
+  (run 28), in the same held-wire way.
 - The scan enable, which no mode times. Its insertion delay at SS, 639.4 ps
   at run 25's cts stage, is the tester's settle time.
 - The gate tree's upper buffer inputs, up to 239.7 ps at TT on estimates
