@@ -168,4 +168,5 @@ detailed routes, fill and Vt ECO, and this run's slew ECO, final, sign-off,
 views and checks, ``make signoff`` of the base takes about 6 h 18 min.
 
 CI (``.ci/run`` on a clean clone of f0ea1e4 with an empty HOME, 4 jobs on 5
-cores beside the sign-off run) passed in 33 min.
+cores beside the sign-off run) passed in 33 min, and on a clean clone of
+ea695de (6 jobs on 11 cores, alone) in 22 min.
