@@ -70,7 +70,7 @@ mutants:
 # floorplan checks on one each.
 CI_JOBS ?= 6
 CI_FUNCTION_JOBS ?= 9
-CI_CHECKS := lint model-test cases function x-check x-check-selftest check-floorplan check-floorplan-selftest early
+CI_CHECKS := lint model-test cases function x-check x-check-selftest check-floorplan check-floorplan-selftest check-metal-gaps-selftest early
 
 ci:
 	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) PLACED_STAGE=global_place FUNCTION_JOBS=$(CI_FUNCTION_JOBS) $(CI_CHECKS)
