@@ -88,12 +88,15 @@ vt_eco: fill
 # SRAM clock branch when its lead is over the specification's window. The edits and the
 # incremental global route run in one session; the changed nets are routed in a session of their
 # own with every other net held as fixed wiring (flow/lib/route_session.tcl); a third session lays
-# their wires, puts the fillers back and judges the result on its extracted wires.
+# their wires and checks the router's rules over their area with every net as a regular net. A
+# marker there sends its nets with the routed ones to another round of the route session and the
+# third session (flow/lib/held_route.tcl, at most four rounds); once none is left, the third session
+# puts the fillers back and judges the result on its extracted wires.
 # SLEW_ECO_THREADS sets the router's threads apart from ROUTE_THREADS, whose change would route the
 # whole die again.
 SLEW_ECO_THREADS ?= $(ROUTE_THREADS)
 slew_eco: vt_eco
-	$(call stage,slew_eco,vt_eco,flow/$(DESIGN)/slew_eco.tcl flow/lib/route_session.tcl flow/$(DESIGN)/eco_wires.tcl flow/$(DESIGN)/eco_wires_check.tcl flow/lib/incremental_route.tcl flow/lib/clock.tcl flow/$(DESIGN)/clock_settings.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),{ SLEW_ECO_PART=edit $(OPENROAD) flow/$(DESIGN)/slew_eco.tcl && ROUTE_DIR=$(BUILD_DIR)/slew_eco_route ROUTE_THREADS=$(SLEW_ECO_THREADS) $(DETAILED_ROUTE) flow/lib/route_session.tcl && SLEW_ECO_PART=finish $(OPENROAD) flow/$(DESIGN)/slew_eco.tcl; },$(BUILD_DIR)/slew_eco.odb)
+	$(call stage,slew_eco,vt_eco,flow/$(DESIGN)/slew_eco.tcl flow/lib/route_session.tcl flow/$(DESIGN)/eco_wires.tcl flow/$(DESIGN)/eco_wires_check.tcl flow/lib/incremental_route.tcl flow/lib/held_route.tcl flow/lib/clock.tcl flow/$(DESIGN)/clock_settings.tcl flow/$(DESIGN)/fillers.tcl flow/lib/parasitics.tcl $(SETUP) $(FLOW_LIB) $(SDC),( SLEW_ECO_PART=edit $(OPENROAD) flow/$(DESIGN)/slew_eco.tcl || exit 1; for round in 1 2 3 4; do ROUTE_DIR=$(BUILD_DIR)/slew_eco_route ROUTE_THREADS=$(SLEW_ECO_THREADS) $(DETAILED_ROUTE) flow/lib/route_session.tcl && SLEW_ECO_PART=finish HELD_ROUTE_ROUND=$$round $(OPENROAD) flow/$(DESIGN)/slew_eco.tcl || exit 1; [ -e $(BUILD_DIR)/slew_eco_route/again ] || exit 0; done; exit 1 ),$(BUILD_DIR)/slew_eco.odb)
 
 # Timing ECOs, kept for reference and run only by name or through FINAL_FROM.
 # Timing ECO on the filled route: repairs timed on the fill stage's extraction, made in the global
@@ -248,7 +251,7 @@ early: $(PLACED_STAGE)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 # check-eco-wires reads the held-wire timing ECO, so it runs only when the final database comes from it.
-PROJECT_CHECKS := check-layout check-layout-selftest scan-shift scan-shift-selftest x-check x-check-selftest \
+PROJECT_CHECKS := check-layout check-layout-selftest check-metal-gaps check-metal-gaps-selftest scan-shift scan-shift-selftest x-check x-check-selftest \
   $(if $(filter timing_eco,$(FINAL_FROM)),check-eco-wires check-eco-wires-selftest)
 PROJECT_CHECK_JOBS ?= 3
 signoff: final

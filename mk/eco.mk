@@ -76,10 +76,12 @@ eco-layout: final
 # ECO_LAYOUT_THREADS sets the ECO router's threads apart from ROUTE_THREADS, whose change would
 # route the base revision's whole die again on the way to its final database. The stage runs its
 # edits, the route of the changed nets with every other net held (flow/lib/route_session.tcl) and
-# its finish in three sessions.
+# its finish in three sessions; the finish checks the router's rules over the routed nets and sends
+# the nets of a marker, with the routed ones, to another round of the last two
+# (flow/lib/held_route.tcl, at most four rounds).
 ECO_LAYOUT_THREADS ?= $(ROUTE_THREADS)
 eco-stage:
-	$(call stage,eco,,flow/$(DESIGN)/eco.tcl scripts/eco_read_gate.py flow/lib/parasitics.tcl flow/lib/incremental_route.tcl flow/lib/held_route.tcl flow/lib/route_session.tcl flow/$(DESIGN)/eco_wires.tcl flow/$(DESIGN)/eco_wires_check.tcl flow/$(DESIGN)/fillers.tcl flow/lib/layout_image.py $(ECO_BASE_DIR)/final.stamp $(SETUP) $(FLOW_LIB) $(SDC),{ ECO_PART=edit ECO_BASE_DIR=$(ECO_BASE_DIR) $(OPENROAD) flow/$(DESIGN)/eco.tcl && ROUTE_DIR=$(BUILD_DIR)/eco_held_route ROUTE_THREADS=$(ECO_LAYOUT_THREADS) $(DETAILED_ROUTE) flow/lib/route_session.tcl && ECO_PART=finish ECO_BASE_DIR=$(ECO_BASE_DIR) $(OPENROAD) flow/$(DESIGN)/eco.tcl; },$(BUILD_DIR)/eco.gds)
+	$(call stage,eco,,flow/$(DESIGN)/eco.tcl scripts/eco_read_gate.py flow/lib/parasitics.tcl flow/lib/incremental_route.tcl flow/lib/held_route.tcl flow/lib/route_session.tcl flow/$(DESIGN)/eco_wires.tcl flow/$(DESIGN)/eco_wires_check.tcl flow/$(DESIGN)/fillers.tcl flow/lib/layout_image.py $(ECO_BASE_DIR)/final.stamp $(SETUP) $(FLOW_LIB) $(SDC),( ECO_PART=edit ECO_BASE_DIR=$(ECO_BASE_DIR) $(OPENROAD) flow/$(DESIGN)/eco.tcl || exit 1; for round in 1 2 3 4; do ROUTE_DIR=$(BUILD_DIR)/eco_held_route ROUTE_THREADS=$(ECO_LAYOUT_THREADS) $(DETAILED_ROUTE) flow/lib/route_session.tcl && ECO_PART=finish HELD_ROUTE_ROUND=$$round ECO_BASE_DIR=$(ECO_BASE_DIR) $(OPENROAD) flow/$(DESIGN)/eco.tcl || exit 1; [ -e $(BUILD_DIR)/eco_held_route/again ] || exit 0; done; exit 1 ),$(BUILD_DIR)/eco.gds)
 
 # Sign off the ECO revision against the same limits, with its own configuration
 eco-signoff: eco-layout eco-synth

@@ -14,8 +14,10 @@ file mkdir $report_dir
 # The stage runs in three sessions (ECO_PART): "edit" plans and makes the edits with the
 # incremental global route, saves eco_edit.odb and writes a DEF, guides and the list of nets to
 # route; flow/lib/route_session.tcl routes those nets with every other net held as fixed wiring;
-# "finish" lays their wires into the edited database, puts the fillers back and writes the ECO
-# revision's database, GDS and timing. An incremental route in the router's own mode needed more
+# "finish" lays their wires into the edited database, checks the router's rules over their area
+# with every net as a regular net (a marker sends its nets, with the routed ones, to another round
+# of the route session and the finish: flow/lib/held_route.tcl), puts the fillers back and writes
+# the ECO revision's database, GDS and timing. An incremental route in the router's own mode needed more
 # than the machine's memory on this die (runs/27, runs/28).
 set part [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "edit"}]
 if {$part ni {edit finish}} { error "eco: ECO_PART is $part, not edit or finish" }
@@ -175,6 +177,8 @@ lassign [exec cat $counts_file] touched changed_count
 source flow/elgon_gfpm/eco_wires.tcl
 source flow/elgon_gfpm/eco_wires_check.tcl
 held_route_lay $work
+# Check the router's rules over the routed nets; with a marker, prepare the next round and end here
+held_route_settle $work
 check_antennas -report_file $report_dir/eco_antennas.rpt
 restore_fillers $removed_fillers $new_cells
 

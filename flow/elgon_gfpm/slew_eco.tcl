@@ -12,9 +12,13 @@
 # The stage runs in three sessions (SLEW_ECO_PART): "edit" makes the edits and the incremental
 # global route, saves slew_eco_edit.odb, and writes a DEF, guides and the list of nets to route;
 # flow/lib/route_session.tcl routes those nets with every other net held as fixed wiring and
-# writes their wires as text; "finish" lays the wires into the edited database, puts the fillers
-# back, saves the stage and judges it on its extracted wires. The stage fails when the route left
-# a marker, a pin stays over Liberty's limit at SS, setup at SS or hold at FF ends under its floor,
+# writes their wires as text; "finish" lays the wires into the edited database and checks the
+# router's rules over their area with every net as a regular net: a marker there sends its nets,
+# with the routed ones, to another round of the route session and the finish
+# (flow/lib/held_route.tcl, HELD_ROUTE_ROUND). With none left, the finish puts the fillers back,
+# saves the stage and judges it on its extracted wires. The stage fails when the route left a
+# marker, a check marker remains after the last round, a pin stays over Liberty's limit at SS,
+# setup at SS or hold at FF ends under its floor,
 # or the SRAM lead ends outside its window.
 
 source flow/elgon_gfpm/setup.tcl
@@ -24,6 +28,7 @@ source flow/lib/report.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/incremental_route.tcl
 source flow/lib/clock.tcl
+source flow/lib/held_route.tcl
 source flow/elgon_gfpm/clock_settings.tcl
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set ::clock_tree_built 1
@@ -246,55 +251,8 @@ puts "slew ECO: saved $build_dir/slew_eco_edit.odb and [llength $removed_fillers
 # Nets for the route session: those without wires, and those whose wires on M1, V1 or M2 lie over
 # a new cell, where they could block its pins. Every other net is held there, and loses its
 # guides in the copy that the session reads.
-set boxes [lmap inst $new_cells { set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-set low_layers {M1 V1 M2}
-set path_itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set route_nets {}
-set over_cells {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend route_nets [$net getName] }
-    continue
-  }
-  set over 0
-  $path_itr begin $wire
-  while {!$over && [$path_itr getNextPath $path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        if {[[$via getBottomLayer] getName] ne "M1"} continue
-      } elseif {[[$shape getTechLayer] getName] ni $low_layers} continue
-      foreach box $boxes {
-        lassign $box cx1 cy1 cx2 cy2
-        if {[$shape xMin] < $cx2 && [$shape xMax] > $cx1 && [$shape yMin] < $cy2 && [$shape yMax] > $cy1} { set over 1; break }
-      }
-      if {$over} break
-    }
-  }
-  if {$over} {
-    if {[llength [$net getGuides]] == 0} { error "slew ECO: net [$net getName] lies over a new cell and has no guide" }
-    lappend route_nets [$net getName]
-    lappend over_cells [$net getName]
-  } else {
-    $net clearGuides
-  }
-}
-puts "slew ECO: [llength $route_nets] nets for the route session, [llength $over_cells] of them over a new cell: [lsort $over_cells]"
-set work $build_dir/slew_eco_route
-file delete -force $work
-file mkdir $work
-set handle [open $work/route_nets.txt w]
-foreach name [lsort $route_nets] { puts $handle $name }
-close $handle
-write_def $work/eco.def
-write_guides $work/eco.guide
-puts "slew ECO: wrote $work/eco.def, eco.guide and route_nets.txt for the route session"
+set over_cells [held_route_prepare $build_dir/slew_eco_route $new_cells]
+puts "slew ECO: nets over a new cell: [lsort $over_cells]"
 exit
 }
 
@@ -307,12 +265,11 @@ set_dont_use $platform_dont_use
 set_parasitics
 set db [ord::get_db]
 set block [ord::get_db_block]
-set markers [string trim [exec cat $work/markers.txt]]
-if {$markers != 0} { error "slew ECO: the route session left $markers router markers ($work/drc.rpt)" }
 source flow/elgon_gfpm/eco_wires.tcl
 source flow/elgon_gfpm/eco_wires_check.tcl
-check_wire_text [$db getTech] $work/wires.txt
-puts "slew ECO: wires of [lay_wires $block $work/wires.txt] nets laid from the route session"
+held_route_lay $work
+# Check the router's rules over the routed nets; with a marker, prepare the next round and end here
+held_route_settle $work
 set new_cells {}
 foreach inst [$block getInsts] {
   if {[string match slew_eco_* [$inst getName]]} { lappend new_cells $inst }
@@ -324,27 +281,7 @@ close $handle
 puts "slew ECO: [llength $new_cells] buffers and [llength $removed_fillers] fillers taken out"
 
 # Put back the fillers that no buffer covers, with their names and places, and fill the rest
-set restored 0
-foreach filler $removed_fillers {
-  lassign $filler name fmaster x y orient
-  set width [[$db findMaster $fmaster] getWidth]
-  set height [[$db findMaster $fmaster] getHeight]
-  set covered 0
-  foreach inst $new_cells {
-    set box [$inst getBBox]
-    if {$x < [$box xMax] && $x + $width > [$box xMin] && $y < [$box yMax] && $y + $height > [$box yMin]} {
-      set covered 1
-      break
-    }
-  }
-  if {$covered} continue
-  set inst [odb::dbInst_create $block [$db findMaster $fmaster] $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-puts "slew ECO: put back $restored of [llength $removed_fillers] fillers"
+restore_fillers $removed_fillers $new_cells
 filler_placement -prefix SLEW_ECO_FILLER_ $filler_cells
 global_connect
 check_placement -verbose

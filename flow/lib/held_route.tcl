@@ -101,3 +101,137 @@ proc restore_fillers {removed_fillers new_cells} {
   puts "held route: put back [expr {[llength $removed_fillers] - [llength $left_out]}] of [llength $removed_fillers] fillers"
   return $left_out
 }
+
+# Check rounds. The route session holds every other net as special wiring, and the router's rules
+# between a routed net and a held one are not all kept there: run 28's sign-off found 25
+# end-of-line, corner and spacing violations between nets that its route session laid and nets
+# that it held, where the session's router had reported none. So the stage checks the router's
+# rules again on its own database, where every net is a regular net, over the area of the routed
+# nets; a marker there sends both of its nets, with all nets of the round before, to another route
+# session. A stage that still has a marker after its last round fails.
+set held_route_max_rounds 4
+
+# The box of the wires of the named nets, grown by margin (database units)
+proc held_route_area {names margin} {
+  set block [ord::get_db_block]
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set x1 {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {$x1 eq ""} {
+          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+        } else {
+          set x1 [expr {min($x1, [$shape xMin])}]
+          set y1 [expr {min($y1, [$shape yMin])}]
+          set x2 [expr {max($x2, [$shape xMax])}]
+          set y2 [expr {max($y2, [$shape yMax])}]
+        }
+      }
+    }
+  }
+  if {$x1 eq ""} { error "held route: none of the [llength $names] routed nets has a wire" }
+  set die [$block getDieArea]
+  return [list [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
+    [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
+}
+
+# Read a report of the router's checker: a list of {type layer nets} for each marker, where nets
+# are the regular net names among its sources
+proc held_route_markers {file_name} {
+  set markers {}
+  set handle [open $file_name]
+  set type ""
+  set sources {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^violation type:\s*(.*\S)} $line -> next]} {
+      set type $next
+      set sources {}
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> list]} {
+      set sources [lmap source [split [string trim $list]] { if {[string match net:* $source]} { string range $source 4 end } else continue }]
+    } elseif {[regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer]} {
+      if {$type eq ""} { close $handle; error "held route: a marker without a type in $file_name" }
+      lappend markers [list $type $layer $sources]
+      set type ""
+    } elseif {[string trim $line] ne ""} {
+      close $handle
+      error "held route: unread line in $file_name: $line"
+    }
+  }
+  close $handle
+  if {$type ne ""} { error "held route: a marker without a place in $file_name" }
+  return $markers
+}
+
+# After held_route_lay: check the router's rules over the routed nets' area (grown by 2 um). With no
+# marker, return. Otherwise, before the last round, take the wires off the routed nets and the
+# regular nets of each marker, write the next route session's files and the file "again" in work,
+# and end the session; at the last round, fail. HELD_ROUTE_ROUND counts the rounds from 1.
+proc held_route_settle {work} {
+  global held_route_max_rounds
+  set round [expr {[info exists ::env(HELD_ROUTE_ROUND)] ? $::env(HELD_ROUTE_ROUND) : 1}]
+  file delete $work/again
+  set block [ord::get_db_block]
+  set routed [split [string trim [exec cat $work/route_nets.txt]] "\n"]
+  set area [held_route_area $routed [expr {2 * [$block getDbUnitsPerMicron]}]]
+  drt::check_drc -box $area -output_file $work/check.rpt
+  file copy -force $work/check.rpt $work/check_round$round.rpt
+  set markers [held_route_markers $work/check.rpt]
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "held route: round %d: %d markers of the router's rules over (%.2f %.2f) - (%.2f %.2f) um" \
+    $round [llength $markers] {*}[lmap value $area { expr {$value / double($dbu)} }]]
+  if {[llength $markers] == 0} { return 0 }
+  set counts {}
+  set marked {}
+  foreach marker $markers {
+    lassign $marker type layer nets
+    dict incr counts "$type $layer"
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set marked $name 1 }
+    }
+  }
+  dict for {key count} $counts { puts "held route: round $round: $count x $key" }
+  set next [lsort -unique [concat $routed [dict keys $marked]]]
+  set added [expr {[llength $next] - [llength $routed]}]
+  if {$round >= $held_route_max_rounds} {
+    error "held route: [llength $markers] markers of the router's rules after round $round of $held_route_max_rounds ($work/check_round$round.rpt)"
+  }
+  if {$added == 0 && [dict size $marked] == 0} {
+    error "held route: [llength $markers] markers name no regular net to route again ($work/check_round$round.rpt)"
+  }
+  puts "held route: round $round: [dict size $marked] nets in the markers, $added of them held until now; [llength $next] nets go to round [expr {$round + 1}]"
+  held_route_redo $work $next
+  close [open $work/again w]
+  exit
+}
+
+# Take the wires off the named nets, keep the guides of those alone, and write the route session's
+# files for them
+proc held_route_redo {work names} {
+  set block [ord::get_db_block]
+  set wanted {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "held route: no net $name" }
+    if {[llength [$net getGuides]] == 0} { error "held route: net $name is to be routed again and has no guide" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set wanted $name 1
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $wanted [$net getName]]} { $net clearGuides }
+  }
+  foreach name {eco.def eco.guide route_nets.txt wires.txt drc.rpt markers.txt} { file delete $work/$name }
+  set handle [open $work/route_nets.txt w]
+  foreach name [lsort $names] { puts $handle $name }
+  close $handle
+  write_def $work/eco.def
+  write_guides $work/eco.guide
+  puts "held route: [llength $names] nets to route; $work/eco.def, eco.guide and route_nets.txt written"
+}
