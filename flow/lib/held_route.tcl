@@ -181,7 +181,10 @@ proc held_route_settle {work} {
   set routed [split [string trim [exec cat $work/route_nets.txt]] "\n"]
   set area [held_route_area $routed [expr {2 * [$block getDbUnitsPerMicron]}]]
   drt::check_drc -box $area -output_file $work/check.rpt
+  # Keep each round's check, route list and wires for the run's record
   file copy -force $work/check.rpt $work/check_round$round.rpt
+  file copy -force $work/route_nets.txt $work/route_nets_round$round.txt
+  file copy -force $work/wires.txt $work/wires_round$round.txt
   set markers [held_route_markers $work/check.rpt]
   set dbu [$block getDbUnitsPerMicron]
   puts [format "held route: round %d: %d markers of the router's rules over (%.2f %.2f) - (%.2f %.2f) um" \
