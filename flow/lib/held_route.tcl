@@ -102,13 +102,12 @@ proc restore_fillers {removed_fillers new_cells} {
   return $left_out
 }
 
-# Check rounds. The route session holds every other net as special wiring, and the router's rules
-# between a routed net and a held one are not all kept there: run 28's sign-off found 25
-# end-of-line, corner and spacing violations between nets that its route session laid and nets
-# that it held, where the session's router had reported none. So the stage checks the router's
-# rules again on its own database, where every net is a regular net, over the area of the routed
-# nets; a marker there sends both of its nets, with all nets of the round before, to another route
-# session. A stage that still has a marker after its last round fails.
+# Check rounds. The route session holds every other net as special wiring, and its router does not
+# keep all of its end-of-line, corner and spacing rules between a net that it routes and a net that
+# it holds (runs/28). So the stage checks the router's rules again on its own database, where every
+# net is a regular net, over the area of the routed nets; a marker there sends both of its nets,
+# with all nets of the round before, to another route session. A stage that still has a marker
+# after its last round fails.
 set held_route_max_rounds 4
 
 # The box of the wires of the named nets, grown by margin (database units)
