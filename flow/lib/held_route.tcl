@@ -179,7 +179,16 @@ proc held_route_settle {work} {
   set block [ord::get_db_block]
   set routed [split [string trim [exec cat $work/route_nets.txt]] "\n"]
   set area [held_route_area $routed [expr {2 * [$block getDbUnitsPerMicron]}]]
-  drt::check_drc -box $area -output_file $work/check.rpt
+  # The checker runs in a session of its own on a copy of this database (flow/lib/held_route_check.tcl)
+  file delete $work/check.rpt
+  write_db $work/check.odb
+  set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+  if {[catch {exec env CHECK_DB=$work/check.odb CHECK_NETS=$work/route_nets.txt CHECK_AREA=$area CHECK_REPORT=$work/check.rpt CHECK_THREADS=$threads \
+      openroad -no_init -exit flow/lib/held_route_check.tcl > $work/check_round$round.log 2>@1} message]} {
+    error "held route: the check session failed ($work/check_round$round.log): $message"
+  }
+  file delete $work/check.odb
+  if {![file exists $work/check.rpt]} { error "held route: the check session wrote no report ($work/check_round$round.log)" }
   # Keep each round's check, route list and wires for the run's record
   file copy -force $work/check.rpt $work/check_round$round.rpt
   file copy -force $work/route_nets.txt $work/route_nets_round$round.txt
@@ -196,7 +205,8 @@ proc held_route_settle {work} {
     dict incr counts "$type $layer"
     foreach name $nets {
       set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set marked $name 1 }
+      if {$net eq "NULL"} { error "held route: no net $name of a marker in $work/check_round$round.rpt" }
+      if {![$net isSpecial]} { dict set marked $name 1 }
     }
   }
   dict for {key count} $counts { puts "held route: round $round: $count x $key" }
