@@ -106,9 +106,9 @@ proc restore_fillers {removed_fillers new_cells} {
 # keep all of its end-of-line, corner and spacing rules between a net that it routes and a net that
 # it holds (runs/28). So the stage checks the router's rules again on its own database, where every
 # net is a regular net, over the area of the routed nets; a marker there sends both of its nets,
-# with all nets of the round before, to another route session. Markers that name no routed net lie
-# between held nets that the route did not draw, and are only counted. A stage that still has a
-# marker naming a routed net after its last round fails.
+# with all nets of the round before, to another route session. Markers on held nets alone or on
+# one net alone are only counted (see held_route_settle). A stage that still has a marker between a
+# routed net and another after its last round fails.
 set held_route_max_rounds 4
 
 # The box of the wires of the named nets, grown by margin (database units)
@@ -194,21 +194,31 @@ proc held_route_settle {work} {
   file copy -force $work/check.rpt $work/check_round$round.rpt
   file copy -force $work/route_nets.txt $work/route_nets_round$round.txt
   file copy -force $work/wires.txt $work/wires_round$round.txt
-  # Markers that name no routed net lie between held nets alone, which this route did not draw;
-  # they are counted and left to the sign-off's routing check
+  # The rounds act on markers between two nets, one of them routed here. Markers between held nets
+  # alone lie where this route drew nothing, and markers on one net alone come as often on held
+  # nets (258 over the area of the slew ECO's first round, runs/29) as on routed ones; both kinds
+  # are counted and left to the sign-off's routing check.
   set all_markers [held_route_markers $work/check.rpt]
   set routed_set {}
   foreach name $routed { dict set routed_set $name 1 }
   set markers {}
-  set others 0
+  set held_only 0
+  set one_net 0
   foreach marker $all_markers {
+    set nets [lindex $marker 2]
     set touches 0
-    foreach name [lindex $marker 2] { if {[dict exists $routed_set $name]} { set touches 1 } }
-    if {$touches} { lappend markers $marker } else { incr others }
+    foreach name $nets { if {[dict exists $routed_set $name]} { set touches 1 } }
+    if {!$touches} {
+      incr held_only
+    } elseif {[llength [lsort -unique $nets]] < 2} {
+      incr one_net
+    } else {
+      lappend markers $marker
+    }
   }
   set dbu [$block getDbUnitsPerMicron]
-  puts [format "held route: round %d: %d markers of the router's rules that name a routed net over (%.2f %.2f) - (%.2f %.2f) um; %d more name held nets alone" \
-    $round [llength $markers] {*}[lmap value $area { expr {$value / double($dbu)} }] $others]
+  puts [format "held route: round %d: %d markers of the router's rules between a routed net and another over (%.2f %.2f) - (%.2f %.2f) um; %d more on one routed net alone and %d on held nets alone, counted only" \
+    $round [llength $markers] {*}[lmap value $area { expr {$value / double($dbu)} }] $one_net $held_only]
   if {[llength $markers] == 0} { return 0 }
   set counts {}
   set marked {}
