@@ -301,3 +301,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - 25 routing-rule violations (sign-off routing); 0 (drc, lvs)
      - 657,947 (final netlist)
      - 23,441.2 (sign-off)
+   * - `29 line-end gaps of run 28's final, check rounds for the held-wire route <29_check_rounds.rst>`_
+     - f0ea637, 6218c97
+     - rebuild to the Vt ECO (3 h 42 min); run 28's final rebuilt and measured by check-metal-gaps (11 line-end gaps under 40 nm on M4 and M5); slew ECO with check rounds stopped in its third round (round 1: 25 markers between a routed net and another, round 2: 9); no new final
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 line-end gaps on run 28's final (check-metal-gaps); no new final
+     - n/a
+     - n/a

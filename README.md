@@ -29,6 +29,12 @@ and routing fails on 25 spacing violations of the router's rules, each
 between a net that the slew ECO routed again and a kept neighbour. The
 project's checks pass, the SRAM clock lead among them (112.8 ps at SS). The
 functional ECO revision is laid out the same way but not yet signed off.
+The project's `check-metal-gaps` measured 11 line-end gaps under the kit's
+40 nm on M4 and M5 of that final beside the new buffers (run 29), which the
+sign-off's drc check had passed. The slew ECO and the functional ECO's
+layout now check the router's rules after their held-wire route and route
+the nets of each marker again, in rounds; with that, the slew ECO has not
+yet run to its end, so no final after it exists yet.
 Every miss is listed in `signoff/pending`.
 There is no release yet.
 
@@ -58,7 +64,7 @@ commit.
 | Utilization of the placeable area | 48% at start, at most 65% | 57.2% placed, 62.4% at global route (current RTL) | | runs/25, runs/26 | met |
 | SLVT share | at most 28% | 3.2% at global route, 2.3% after the Vt ECO | | runs/26 | met |
 | Static IR drop | at most 3% per rail | 1.35% on the worse rail on the final from the slew ECO | not run | runs/28 | met |
-| Detailed route, DRC, LVS | no violation | run 26's route ended with no violation of the router's checker (2 h 1 min at 47.6 GB, 14 threads, jemalloc); the slew ECO's route of its 54 nets with the others held ended with no marker, and the sign-off's drc and lvs pass on its final, but its routing check finds 25 spacing violations of the router's rules between the rerouted nets and kept ones | 37 nets routed with no router marker, not signed off | runs/26, runs/28 | missed: 25 routing violations |
+| Detailed route, DRC, LVS | no violation | run 26's route ended with no violation of the router's checker (2 h 1 min at 47.6 GB, 14 threads, jemalloc; 1 h 42 min in run 29); the slew ECO's route of its 54 nets with the others held ended with no marker, and the sign-off's drc and lvs pass on its final, but its routing check finds 25 spacing violations of the router's rules between the rerouted nets and kept ones, and `check-metal-gaps` 11 line-end gaps under 40 nm on M4 and M5; the slew ECO's check rounds took the 25 to 9 in their second round and have not run to their end | 37 nets routed with no router marker, not signed off | runs/26, runs/28, runs/29 | missed: 25 routing violations, 11 line-end gaps |
 | Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on the final from the slew ECO in 1 h 18 min: 27 checks pass (setup, hold, clocks, electrical, DRC, LVS, IR drop and gatesim among them); routing fails on 25 spacing violations | not run | runs/28 | open |
 | Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from the final from the slew ECO (14 min) and read back by `views-check` (1,215 port bits) | not built | `make views`, runs/28 | met for the base |
 | CI | passes, aim of 20 minutes | passes in 22 min with 6 jobs on 11 of the 15 cores, alone, from a clean clone of ea695de with an empty HOME (33 min with 4 jobs on 5 cores beside the sign-off run at f0ea1e4) | | `.ci/run`, runs/28 | passes, over the aim |
@@ -85,7 +91,8 @@ floorplan and scan targets (and shows that it fails on each bad case in
 `tests/cases/`) and `signoff run --early` judges the constraints and taps.
 Beside them run the lint, the model's own tests, the check that the committed
 bench data equal what the model writes, and the four-state reset simulation
-in Icarus (`x-check`) with its bad cases. `.ci/run` installs the Debian
+in Icarus (`x-check`) with its bad cases, and the selftest of the line-end
+gap check (`check-metal-gaps-selftest`) on its cases in `tests/cases/`. `.ci/run` installs the Debian
 packages that CI uses and then runs `make ci`. `CI_JOBS` and
 `CI_FUNCTION_JOBS` set the job counts. The function run sets CI's time: its
 mutants check took 1,708 s with 3 jobs.
@@ -102,7 +109,8 @@ aim and delays the SRAM clock branch when its routed lead is over the
 window (`slew_eco`), the final database, netlist and GDS (`final`), the whole
 sign-off run in both modes, then the hand-off views (`views`, read back by
 `views-check`), then the project's own checks: `check-layout`
-(utilization, SLVT share and the SRAM clock lead), `scan-shift` (a pattern
+(utilization, SLVT share and the SRAM clock lead), `check-metal-gaps`
+(line-end gaps under 40 nm on M4 to M7 over the whole GDS), `scan-shift` (a pattern
 through all sixteen chains of the final netlist in Verilator) and
 `x-check`, each with a selftest on its bad cases. The parts run one after
 another, since the sign-off run beside the views and the checks ran the
@@ -112,7 +120,10 @@ stage took 35 min (run 25), the global route stage 84 min and the detailed
 route stage 2 h 1 min (14 threads, peak 47.6 GB), fill and Vt ECO 9 min
 (run 26), the slew ECO 15 min and final 9 min, the sign-off run 1 h 18 min,
 the views 14 min and the project checks 13 min (run 28): about 6 h 18 min,
-over the six hours that the requirements give it. Run it alone on the
+over the six hours that the requirements give it. Run 29 took the stages up
+to the Vt ECO in 3 h 42 min (the detailed route 1 h 42 min), and each check
+round of the slew ECO adds a route session and a check of about 5 min each,
+which these figures do not hold yet. Run it alone on the
 machine. The routed and signed figures above come from `make signoff` with
 its default, `FINAL_FROM=slew_eco` (run 28). Every routed figure of the flow
 comes from the extracted wires, read back at each corner, and a stage saves
@@ -150,7 +161,7 @@ are `doc/integration.rst`, with the pin order in `doc/pin_order.rst`.
 | `tests/cases/` | bench data written by `model/make_cases.py`, and bad inputs for the project's own checks |
 | `constraints/` | the SDC of each mode, `func` and `shift` |
 | `flow/` | the Tcl flow library and the block's stage scripts |
-| `scripts/` | the floorplan, layout, scan shift, reset and views checks, the pin order, the grid estimate and the ECO's gate planner |
+| `scripts/` | the floorplan, layout, line-end gap, scan shift, reset and views checks, the pin order, the grid estimate and the ECO's gate planner |
 | `signoff/` | the locked limits, the sign-off configurations and the open items |
 | `doc/` | the specification, the interface, the integration notes with the pin order, and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -160,11 +171,16 @@ are `doc/integration.rst`, with the pin order in `doc/pin_order.rst`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- 25 spacing violations of the router's rules on the final from the slew
-  ECO, found by the sign-off's routing check, each between a net that the
-  slew ECO routed again and a neighbour that its route session held as
-  fixed wiring. A second round that routes both nets of each is not yet
-  written.
+- 25 spacing violations of the router's rules and 11 line-end gaps under
+  40 nm on M4 and M5 on run 28's final from the slew ECO, found by the
+  sign-off's routing check and by `check-metal-gaps`, each beside a net that
+  the slew ECO routed again next to a neighbour that its route session held
+  as fixed wiring. The check rounds that route the nets of each marker again
+  are written (run 29) but have not yet run to their end.
+- The sign-off's drc check reads some windows of the die and passed those
+  gaps; `check-metal-gaps` measures line-end gaps on M4 to M7 over the whole
+  die in `make signoff`'s project checks and stands in for those rules (a
+  `tool:` row in `signoff/pending`).
 - The functional ECO revision's sign-off and views: its layout is routed
   (run 28), in the same held-wire way.
 - The scan enable, which no mode times. Its insertion delay at SS, 639.4 ps
