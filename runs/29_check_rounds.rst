@@ -101,4 +101,5 @@ CI
 
 ``.ci/run`` on a clean clone passed in 23 min at aea01c5 (6 jobs on 11
 cores, beside the global route) and in 30 min at 217c7b6 (4 jobs on 7
-cores); the run at 6218c97 is given in the README.
+cores), and at 6218c97, the last change to the flow, in 24 min (6 jobs on
+11 cores, alone).

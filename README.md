@@ -67,7 +67,7 @@ commit.
 | Detailed route, DRC, LVS | no violation | run 26's route ended with no violation of the router's checker (2 h 1 min at 47.6 GB, 14 threads, jemalloc; 1 h 42 min in run 29); the slew ECO's route of its 54 nets with the others held ended with no marker, and the sign-off's drc and lvs pass on its final, but its routing check finds 25 spacing violations of the router's rules between the rerouted nets and kept ones, and `check-metal-gaps` 11 line-end gaps under 40 nm on M4 and M5; the slew ECO's check rounds took the 25 to 9 in their second round and have not run to their end | 37 nets routed with no router marker, not signed off | runs/26, runs/28, runs/29 | missed: 25 routing violations, 11 line-end gaps |
 | Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on the final from the slew ECO in 1 h 18 min: 27 checks pass (setup, hold, clocks, electrical, DRC, LVS, IR drop and gatesim among them); routing fails on 25 spacing violations | not run | runs/28 | open |
 | Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from the final from the slew ECO (14 min) and read back by `views-check` (1,215 port bits) | not built | `make views`, runs/28 | met for the base |
-| CI | passes, aim of 20 minutes | passes in 22 min with 6 jobs on 11 of the 15 cores, alone, from a clean clone of ea695de with an empty HOME (33 min with 4 jobs on 5 cores beside the sign-off run at f0ea1e4) | | `.ci/run`, runs/28 | passes, over the aim |
+| CI | passes, aim of 20 minutes | passes in 24 min with 6 jobs on 11 of the 15 cores, alone, from a clean clone of 6218c97 with an empty HOME (23 min at aea01c5 beside the global route) | | `.ci/run`, runs/29 | passes, over the aim |
 
 ## Building and testing
 
