@@ -311,3 +311,13 @@ standard cells, macros aside. Overflow is that of global routing.
      - 11 line-end gaps on run 28's final (check-metal-gaps); no new final
      - n/a
      - n/a
+   * - `30 slew ECO with check rounds to its end, sign-off of its final <30_clean_final.rst>`_
+     - 6218c97 (flow)
+     - slew ECO with four check rounds (markers between a routed net and another: 25, 9, 1, 0; 3,350 s); final; check-metal-gaps passes over the whole die; whole sign-off run (SIGNOFF FAIL only on the row of run 28's violations, which no longer failed), then with that row removed SIGNOFF PASS (29 checks); views and project checks pass
+     - +3.3 (sign-off, routed)
+     - 0.0
+     - +4.3 (sign-off, worst over modes and corners); +4.4 (FF, flow)
+     - n/a
+     - 0 (sign-off routing, drc at five draws, lvs; check-metal-gaps)
+     - not read
+     - 23,441 (sign-off)

@@ -5,10 +5,10 @@ elgon_gfpm,core_area_um2,51585
 elgon_gfpm,die_area_um2,54145.7
 elgon_gfpm,excepted_endpoints,284
 elgon_gfpm,exceptions,13
-elgon_gfpm,hold_slack_ns,0.004263
+elgon_gfpm,hold_slack_ns,0.004266
 elgon_gfpm,max_delays_ns,0.8
 elgon_gfpm,period_ns,0.8889
-elgon_gfpm,power_mw,200.389
+elgon_gfpm,power_mw,200.388
 elgon_gfpm,setup_slack_ns,0.003337
 elgon_gfpm,synth_cells,139529
 elgon_gfpm,timed_endpoints,124892
