@@ -394,7 +394,7 @@ ECO.
 Open items
 ----------
 
-The following items are open. The layout figures come from run 28's whole
+The following items are open. The layout figures come from run 30's whole
 sign-off run and project checks on the final from the slew ECO on run 26's
 route, and ``signoff/pending`` lists every item with its full history.
 
@@ -405,12 +405,13 @@ route, and ``signoff/pending`` lists every item with its full history.
    * - Item
      - Figure
      - Run
-   * - Routing rules beside the slew ECO's wires
-     - 25 spacing violations of the router's rules (corner spacing, end of
-       line), each between a net that the slew ECO routed again and a
-       neighbour that it kept. The KLayout deck's DRC and LVS pass; setup,
-       hold, slew and the SRAM clock lead (112.8 ps at SS) are met.
-     - runs/28
+   * - DRC coverage
+     - The sign-off's DRC reads 118 of the die's 588 windows in a run and
+       passes at five draws; the project's line-end gap check reads M4 to M7
+       over the whole die and passes. The routing check finds no violation,
+       LVS passes; setup, hold, slew and the SRAM clock lead (112.8 ps at SS)
+       are met.
+     - runs/30
    * - Clock insertion delay at SS
      - Port registers at 361.4 ps on average and up to 394.4 ps, against the
        specification's 300 ps target; their skew, 33.0 ps, is within its
@@ -423,7 +424,8 @@ route, and ``signoff/pending`` lists every item with its full history.
      - 2,015 or 2,016 flops on each core chain, against the plan's 1,000
      - runs/09, runs/28
    * - Functional ECO
-     - Laid out on the current base (6 cells, 37 nets routed again, setup
-       and hold met on its extracted wires), not yet signed off, and without
-       views
+     - Laid out on run 28's base final, before the check rounds of the
+       held-wire route (6 cells, 37 nets routed again, setup and hold met on
+       its extracted wires); not laid out on run 30's final, not signed off,
+       and without views
      - runs/13, runs/28

@@ -10,9 +10,10 @@ delineator, an extractor and a cut-through RX FIFO. A 32-bit register port on
 its own clock holds the enables, the payload type, the counters and the
 interrupt.
 
-![Routed layout of run 28's final on the fixed outline, macro row along the south edge](runs/route28.png)
+![Routed layout of run 30's final on the fixed outline, macro row along the south edge](runs/route30.png)
 
-Neither revision is signed off. The current RTL keeps an RX frame with one
+The base revision is signed off (run 30); the functional ECO revision is
+not. The current RTL keeps an RX frame with one
 free FIFO word and passes the byte shifter on when a frame is dropped for
 room, and the TX line packer writes each frame's payload header when it
 builds the frame's core header, so every frame carries the payload type of
@@ -20,21 +21,22 @@ that moment and short frames leave at the line rate. The scan enable is
 buffered as a tree at placement; it is timed in no mode, which is listed as
 a miss, and its settle time is given to the tester. Run 26 routed this RTL
 clean, a Vt ECO stage mended its one setup miss, and a slew ECO stage
-(run 28) buffered the long nets over the slew aim and delayed the SRAM
-clock branch into its window, routing the changed nets with every other
-net held as fixed wiring. The whole sign-off run of that final (run 28,
-`make signoff`, 1 h 18 min) gave SIGNOFF FAIL: 27 checks pass, setup, hold,
-clocks, electrical, DRC, LVS, IR drop and the gate-level runs among them,
-and routing fails on 25 spacing violations of the router's rules, each
-between a net that the slew ECO routed again and a kept neighbour. The
-project's checks pass, the SRAM clock lead among them (112.8 ps at SS). The
-functional ECO revision is laid out the same way but not yet signed off.
-The project's `check-metal-gaps` measured 11 line-end gaps under the kit's
-40 nm on M4 and M5 of that final beside the new buffers (run 29), which the
-sign-off's drc check had passed. The slew ECO and the functional ECO's
-layout now check the router's rules after their held-wire route and route
-the nets of each marker again, in rounds; with that, the slew ECO has not
-yet run to its end, so no final after it exists yet.
+buffered the long nets over the slew aim and delayed the SRAM clock branch
+into its window. The slew ECO routes its changed nets with every other net
+held as fixed wiring, then checks the router's rules on the laid database
+and routes both nets of each marker between a routed net and another again,
+in up to four rounds; in run 30 the rounds took such markers from 25 to 0.
+On that final, `check-metal-gaps` finds no line-end gap under 40 nm on M4
+to M7 over the whole die, and the whole sign-off run (run 30, `make
+signoff`, 1 h 19 min) passed 27 checks, setup, hold, clocks, electrical,
+DRC, LVS, IR drop and the gate-level runs among them, and found no routing
+violation; it failed only on a pending row of the earlier final's
+violations that no longer fail, which is removed. A second whole sign-off run
+of that final, with the row removed, gave SIGNOFF PASS with 29 checks
+passed (run 30). The views
+and the project's checks pass, the SRAM clock lead among them (112.8 ps at
+SS). The functional ECO revision is laid out on run 28's final only, before
+the check rounds, and is not signed off.
 Every miss is listed in `signoff/pending`.
 There is no release yet.
 
@@ -51,22 +53,22 @@ commit.
 | Coverage of lines and branches | 90% | 99.9% and 99.8% | not run | sign-off `coverage`, 37db1fd | met for the base |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; two survivors listed in `signoff/pending` | not run | sign-off `mutants`, 37db1fd | met for the base |
 | Synthesis | repeats exactly | 139,545 cells, 18,389.19 um2 for the current RTL (run 25); the earlier RTL's 137,607 cells repeated in four folders | not run on this level | runs/18, runs/25 | met for the earlier RTL, not yet repeated for the current one |
-| Netlist against the RTL, equivalence | every item passes | `rtl` and `equiv` pass on the final netlist of the current RTL in run 28's whole sign-off run | not run | runs/28 | met |
+| Netlist against the RTL, equivalence | every item passes | `rtl` and `equiv` pass on the final netlist of the current RTL in run 30's whole sign-off run | not run | runs/30 | met |
 | Outline | die at most 54,200 um2, about 4.5:1 | 485.568 x 111.51 um, 54,146 um2 (4.35:1) | the same die | runs/21, 5467391 | met |
 | Core clock at SS, placed | slack not negative, +25 ps aimed | +41.9 ps, TNS 0 (current RTL) | not laid out | runs/25 | met |
 | Clock tree at SS | spread at most 60 ps, at most 400 ps, port registers within 30 ps of the mean, aim of 300 ps | 346.6 to 381.9 ps (35.3 ps), mean 357.8 ps, port registers 347.9 to 366.7 ps at the cts stage; FF spread 52.5 ps; routed, the sign-off's port skew reads 33.0 ps at SS; aim of 300 ps not reached | frozen | runs/25, runs/27 | met |
-| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 112.8 ps at SS and 78.6 ps at FF on the final from the slew ECO by `check-layout`, with one BUFx3 in front of the SRAM clock root (134.6 ps on run 26's route) | frozen | runs/28 | met |
+| SRAM clock lead | 100 to 130 ps at SS on the routed wires | 112.8 ps at SS and 78.6 ps at FF on the final from the slew ECO by `check-layout`, with one BUFx3 in front of the SRAM clock root (134.6 ps on run 26's route) | frozen | runs/30 | met |
 | Core clock at SS after global route | slack not negative, +20 ps aimed | +23.1 ps, TNS 0, after the setup and hold repairs | not laid out | runs/26 | met |
 | Hold after global route | slack not negative at FF and SS | +9.4 ps at FF after the hold repair at a 15 ps margin (5,962 more instances) | not laid out | runs/26 | met |
-| Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | met in both modes at every corner on the final from the slew ECO: setup +3.3 ps, hold +4.3 ps (sign-off's worst over both modes and all corners) | +3.3 ps at SS and +4.4 ps at FF on the ECO layout's own extraction, not signed off | runs/28 | met for the base |
-| Clock pin slew | at most 60 ps at TT | every clock pin within the limit by the sign-off's clocks check | frozen | runs/28 | met |
+| Core clock, routed, sign-off | setup and hold met in both modes at SS, TT and FF | met in both modes at every corner on the final from the slew ECO: setup +3.3 ps, hold +4.3 ps (sign-off's worst over both modes and all corners) | +3.3 ps at SS and +4.4 ps at FF on the ECO layout's own extraction on run 28's final, not signed off | runs/30 | met for the base |
+| Clock pin slew | at most 60 ps at TT | 44.0 ps at worst by the sign-off's clocks check | frozen | runs/30 | met |
 | Global route | no overflow | no overflow, 1,534,504 um | not laid out | runs/26 | met |
 | Utilization of the placeable area | 48% at start, at most 65% | 57.2% placed, 62.4% at global route (current RTL) | | runs/25, runs/26 | met |
 | SLVT share | at most 28% | 3.2% at global route, 2.3% after the Vt ECO | | runs/26 | met |
-| Static IR drop | at most 3% per rail | 1.35% on the worse rail on the final from the slew ECO | not run | runs/28 | met |
-| Detailed route, DRC, LVS | no violation | run 26's route ended with no violation of the router's checker (2 h 1 min at 47.6 GB, 14 threads, jemalloc; 1 h 42 min in run 29); the slew ECO's route of its 54 nets with the others held ended with no marker, and the sign-off's drc and lvs pass on its final, but its routing check finds 25 spacing violations of the router's rules between the rerouted nets and kept ones, and `check-metal-gaps` 11 line-end gaps under 40 nm on M4 and M5; the slew ECO's check rounds took the 25 to 9 in their second round and have not run to their end | 37 nets routed with no router marker, not signed off | runs/26, runs/28, runs/29 | missed: 25 routing violations, 11 line-end gaps |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on the final from the slew ECO in 1 h 18 min: 27 checks pass (setup, hold, clocks, electrical, DRC, LVS, IR drop and gatesim among them); routing fails on 25 spacing violations | not run | runs/28 | open |
-| Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from the final from the slew ECO (14 min) and read back by `views-check` (1,215 port bits) | not built | `make views`, runs/28 | met for the base |
+| Static IR drop | at most 3% per rail | 1.35% on the worse rail (VDD) on the final from the slew ECO | not run | runs/30 | met |
+| Detailed route, DRC, LVS | no violation | run 26's route ended with no violation of the router's checker (2 h 1 min at 47.6 GB, 14 threads, jemalloc; 1 h 42 min in run 29); on the final from the slew ECO with its check rounds the sign-off's routing check finds no violation, its drc passes (118 of 588 windows, and at seeds 1 to 4), lvs passes, and `check-metal-gaps` finds no line-end gap under 40 nm on M4 to M7 over the whole die | 37 nets routed with no router marker on run 28's final, before the check rounds; not signed off | runs/26, runs/30 | met for the base |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS on the final from the slew ECO with its check rounds (run 30, 1 h 13 min): 29 checks pass, setup +3.3 ps, hold +4.3 ps, routing, DRC, LVS, IR drop and gatesim among them; the run before it failed only on the removed row of run 28's routing violations | not run | runs/30 | met for the base |
+| Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from the final from the slew ECO (15 min) and read back by `views-check` (1,215 port bits) | not built | `make views`, runs/30 | met for the base |
 | CI | passes, aim of 20 minutes | passes in 24 min with 6 jobs on 11 of the 15 cores, alone, from a clean clone of 6218c97 with an empty HOME (23 min at aea01c5 beside the global route) | | `.ci/run`, runs/29 | passes, over the aim |
 
 ## Building and testing
@@ -115,17 +117,14 @@ through all sixteen chains of the final netlist in Verilator) and
 `x-check`, each with a selftest on its bad cases. The parts run one after
 another, since the sign-off run beside the views and the checks ran the
 machine out of memory. Each stage is reused when the content of its inputs
-is unchanged. On the current RTL the stages up to the clock
-stage took 35 min (run 25), the global route stage 84 min and the detailed
-route stage 2 h 1 min (14 threads, peak 47.6 GB), fill and Vt ECO 9 min
-(run 26), the slew ECO 15 min and final 9 min, the sign-off run 1 h 18 min,
-the views 14 min and the project checks 13 min (run 28): about 6 h 18 min,
-over the six hours that the requirements give it. Run 29 took the stages up
-to the Vt ECO in 3 h 42 min (the detailed route 1 h 42 min), and each check
-round of the slew ECO adds a route session and a check of about 5 min each,
-which these figures do not hold yet. Run it alone on the
-machine. The routed and signed figures above come from `make signoff` with
-its default, `FINAL_FROM=slew_eco` (run 28). Every routed figure of the flow
+is unchanged. On the current RTL the stages up to the Vt ECO took 3 h
+42 min (run 29: the detailed route 1 h 42 min with 14 threads, peak
+48.6 GB), the slew ECO with its four check rounds 56 min and the final
+8 min, the sign-off run 1 h 19 min, the views 15 min and the project checks
+14 min (run 30): about 6 h 34 min, over the six hours that the requirements
+give it. Run it alone on the machine. The routed and signed figures above
+come from `make signoff` with its default, `FINAL_FROM=slew_eco` (run 30).
+Every routed figure of the flow
 comes from the extracted wires, read back at each corner, and a stage saves
 its database before it extracts, because the extractor drops the router's patches.
 
@@ -171,18 +170,17 @@ are `doc/integration.rst`, with the pin order in `doc/pin_order.rst`.
 
 The list with figures is in `signoff/pending`. The main ones:
 
-- 25 spacing violations of the router's rules and 11 line-end gaps under
-  40 nm on M4 and M5 on run 28's final from the slew ECO, found by the
-  sign-off's routing check and by `check-metal-gaps`, each beside a net that
-  the slew ECO routed again next to a neighbour that its route session held
-  as fixed wiring. The check rounds that route the nets of each marker again
-  are written (run 29) but have not yet run to their end.
-- The sign-off's drc check reads some windows of the die and passed those
-  gaps; `check-metal-gaps` measures line-end gaps on M4 to M7 over the whole
-  die in `make signoff`'s project checks and stands in for those rules (a
-  `tool:` row in `signoff/pending`).
-- The functional ECO revision's sign-off and views: its layout is routed
-  (run 28), in the same held-wire way.
+- The sign-off's drc check reads 118 of the die's 588 windows of 10 um in
+  a run. `check-metal-gaps` measures line-end gaps on M4 to M7 over the
+  whole die in `make signoff`'s project checks and stands in for those rules
+  (a `tool:` row in `signoff/pending`); the deck's other rules rest on the
+  windows that the sign-off's runs drew (run 30: the default draw and seeds
+  1 to 4).
+- Markers of the router's checker on one net alone, which the slew ECO's
+  check rounds count and do not act on (13 on routed nets, 316 on held
+  ones, in run 30); the sign-off's routing check finds no violation.
+- The functional ECO revision's layout with the check rounds, its sign-off
+  and its views: it is routed on run 28's final only, before the rounds.
 - The scan enable, which no mode times. Its insertion delay at SS, 639.4 ps
   at run 25's cts stage, is the tester's settle time.
 - The gate tree's upper buffer inputs, up to 239.7 ps at TT on estimates
