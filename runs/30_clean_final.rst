@@ -127,3 +127,9 @@ The stages up to the Vt ECO took 3 h 42 min in run 29; with this run's
 slew ECO (56 min), final (8 min), sign-off run (1 h 19 min), views (15 min)
 and project checks (14 min), the whole is about 6 h 34 min, over the six
 hours of the requirements (row ``signoff_run_time``).
+
+CI
+--
+
+``.ci/run`` on a clean clone of 27f5748 (6 jobs on 11 cores, alone, empty
+HOME) passed in 28 min (1,712 s).

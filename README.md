@@ -69,7 +69,7 @@ commit.
 | Detailed route, DRC, LVS | no violation | run 26's route ended with no violation of the router's checker (2 h 1 min at 47.6 GB, 14 threads, jemalloc; 1 h 42 min in run 29); on the final from the slew ECO with its check rounds the sign-off's routing check finds no violation, its drc passes (118 of 588 windows, and at seeds 1 to 4), lvs passes, and `check-metal-gaps` finds no line-end gap under 40 nm on M4 to M7 over the whole die | 37 nets routed with no router marker on run 28's final, before the check rounds; not signed off | runs/26, runs/30 | met for the base |
 | Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS on the final from the slew ECO with its check rounds (run 30, 1 h 13 min): 29 checks pass, setup +3.3 ps, hold +4.3 ps, routing, DRC, LVS, IR drop and gatesim among them; the run before it failed only on the removed row of run 28's routing violations | not run | runs/30 | met for the base |
 | Hand-off views | GDS, netlist, Liberty, LEF, SPEF, SDC and pin order | every view written from the final from the slew ECO (15 min) and read back by `views-check` (1,215 port bits) | not built | `make views`, runs/30 | met for the base |
-| CI | passes, aim of 20 minutes | passes in 24 min with 6 jobs on 11 of the 15 cores, alone, from a clean clone of 6218c97 with an empty HOME (23 min at aea01c5 beside the global route) | | `.ci/run`, runs/29 | passes, over the aim |
+| CI | passes, aim of 20 minutes | passes in 28 min with 6 jobs on 11 of the 15 cores, alone, from a clean clone of 27f5748 with an empty HOME | | `.ci/run`, runs/30 | passes, over the aim |
 
 ## Building and testing
 
